@@ -253,8 +253,9 @@ Chunks
 
 A chunk is the run of entries up to and including the one with ``entry_tlast``
 set. It covers grid cells 0 to 63 and holds at most 128 entries. Entries after
-the 128th of a chunk are accepted, dropped and counted in ``ILLEGAL``; the chunk
-still ends at ``entry_tlast``. A chunk whose entries are all dropped is legal and
+the 128th of a chunk, counted in arrival order with illegal entries included,
+are accepted, dropped and counted in ``ILLEGAL``; the chunk still ends at
+``entry_tlast``. A chunk whose entries are all dropped is legal and
 gives 64 zero beats.
 
 For every chunk the block sends exactly 64 beats on ``bev_*``, for cells 0 to 63

@@ -1,0 +1,142 @@
+Deva-BGU design review
+======================
+
+The plan was reviewed before design work by working concrete cases through it
+and recomputing its budgets. Findings 1 to 10 come from the first round.
+Findings 11 to 14 come from a second round on the revised plan, which covered
+the changes to the fetch, the ROB handover, writeback and the status bits. Every
+fix below is part of ``doc/plan.rst`` and ``doc/interface.rst``, and no
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - 1
+     - With whole-tile slots and one request ahead, the next fill starts only when
+       a slot frees and takes 40 cycles of latency plus 64 beats, so a 16-entry
+       tile costs 104 cycles (52 against 32 for cycles per entry x lanes). Even
+       with no latency the slot hand-over costs 2 to 3 passes a tile (about 33).
+     - high
+     - Up to two bursts outstanding, tile n + 1 requested when tile n - 1
+       starts. Slots are filled and freed one channel group at a time, and
+       ``mem_rready`` follows the free groups.
+     - ``test=workload`` (``FIGURE cycles_per_entry``), ``test=random``
+       (read latency up to 64 cycles, ``mem_rvalid`` gaps)
+   * - 2
+     - Tiles alternating 28 and 4 entries average 16, but a whole-tile gather
+       needs 112 + 64 cycles for each pair (44 against 32).
+     - medium
+     - Gather channel-group-major inside a bucket, replaying the entry list from
+       the sealed buffer for each group.
+     - ``test=uneven``
+   * - 3
+     - Chunk 0 in ROB buffer A and a 60-entry chunk 1 in B: chunk 2 starts
+       writing A while writeback of chunk 0 is still near cell 60, and unread
+       rows and valid bits are overwritten. A long ``bev_ready`` stall does the
+       same.
+     - high
+     - The gather claims a ROB buffer only after writeback has released it.
+       Valid bits are cleared on release.
+     - ``test=sparse``, ``test=stall`` (1,000 cycles of ``bev_ready`` low),
+       bit-exact
+   * - 4
+     - Writeback that reads all 64 cells spends 256 cycles on every chunk: a
+       48-entry chunk then needs 256 cycles against 192 of gather (43 against
+       32).
+     - high
+     - Read occupied cells only. Send the zero beat of an empty cell without a
+       read while the reads run ahead.
+     - ``test=sparse`` (48- and 64-entry chunks)
+   * - 5
+     - A core reset with 20 of 64 beats taken: after release the fetch takes the
+       44 stale beats as its next tile and every later tile is shifted. A cut
+       chunk on the entry stream fails the same way.
+     - high
+     - ``rst_n`` is asserted together with the resets of the entry source and the
+       read port, which abandon their transfers. STATUS.IDLE shows when nothing
+       is held, and the interface states the rule.
+     - ``test=core_reset``
+   * - 6
+     - The core carries out START and acknowledges. A core reset clears the
+       acknowledge before ``reg_clk`` sees it, and the held request applies
+       START again on reset values, or the write is lost, by clock phase.
+     - medium
+     - ID and CORE answer from the ``reg_clk`` domain at any time. Other accesses
+       wait during a core reset and are carried out once afterwards. The core
+       stays in reset until the front end has seen it and takes only a request
+       raised after.
+     - ``test=core_reset`` (reset at each handshake phase), ``test=reg_reset``
+   * - 7
+     - A base of 0x0C00 gives a 64-beat burst from 0x0C00 to 0x13FF across
+       0x1000, which AXI4 forbids. A row pitch of 0x1C00 fails on odd rows.
+     - medium
+     - BASE and PITCH hold address bits 39:11 only.
+     - ``test=config`` (all ones written), 4 KiB check on every burst in every
+       run
+   * - 8
+     - Two chunk buffers side by side at the east edge: the east one's pins face
+       the west one's M1 to M4 obstruction and cannot be reached.
+     - medium
+     - Stack both, R0, against the east edge, pins west.
+     - ``scripts/check_floorplan.py``, first global route record in ``runs/``
+   * - 9
+     - The ROB channel holds about 8,000 cells and the hold buffers of 552
+       macro inputs in 168 x 12 um: 50%, and 74% after the macro halos, above
+       the placer's 60%.
+     - medium
+     - Channel of about 15 um, centre strip of about 20 um, writeback scale and
+       round stages at the channel's open ends. Both densities recomputed from
+       the first synthesis.
+     - ``scripts/utilization.py`` at first placement, record in ``runs/``
+   * - 10
+     - At 4 lanes the first half-row waits a cycle for the second, so the ROB
+       write lands in cycle 8 of 8 and no reserve is left.
+     - low
+     - Stated in the plan. LANES = 4 is taken only after a trial placement shows the
+       lane-to-ROB transport in one stage.
+     - RTL latency assertion in ``bgu_rob``
+   * - 11
+     - After a cold start the first tile has 4 entries and beats arrive one a
+       cycle: once beats 0 to 15 are written the tile starts, its four group-0
+       passes take 4 cycles, and the next pass reads group 1 with about 4 of its
+       16 words written. A 16-entry tile fails the same way when ``mem_rvalid``
+       drops for one cycle during group 1.
+     - high
+     - Issue a pass of group g only after all 16 beats of group g of that tile
+       are written.
+     - ``test=coldstart``
+   * - 12
+     - The status bit reads idle while accepted chunks still need the old bases
+       and scales (last chunk sealed, ``bev_ready`` low, tiles 2 to 7 not yet
+       fetched), so a driver that writes the next frame's bases changes the
+       results.
+     - high
+     - IDLE is set only when chunk buffers, fetch, gather, ROB and output are
+       all empty. BASE, PITCH and SCALE are written only while RUNNING is 0 and
+       IDLE is 1, and otherwise set CFG_ERR.
+     - ``test=config``
+   * - 13
+     - 64-entry chunks, one entry per cell, four 16-entry tiles: buffer A is
+       issued in cycles 0 to 255, last written in 262 and read back in 263 to
+       518, so the gather can reuse it only in 519 (4.05 cycles per entry, 32.4
+       against 32).
+     - medium
+     - Writeback releases a buffer early, so that the gather's first write
+       follows its last read directly, once output beat storage is reserved and
+       ``bev_ready`` can no longer delay the remaining reads.
+     - ``test=onecam``
+   * - 14
+     - 32 entries in two 16-entry tiles filling cells 0 to 31 of one slot: the
+       gather takes 128 cycles, writeback 128 cycles of reads and 32 zero beats,
+       and with one beat waiting and one in the output register a chunk takes
+       152 cycles (4.75 per entry).
+     - medium
+     - An output beat FIFO of 8 beats, enough for a run of 32 empty cells at
+       the gather's rate, counted in the cell estimate and the floorplan.
+     - ``test=grouped_empty``
