@@ -130,7 +130,7 @@ requirement was eased.
      - Writeback releases a buffer early, so that the gather's first write
        follows its last read directly, once output beat storage is reserved and
        ``bev_ready`` can no longer delay the remaining reads.
-     - ``test=onecam``
+     - ``test=one_per_cell``
    * - 14
      - 32 entries in two 16-entry tiles filling cells 0 to 31 of one slot: the
        gather takes 128 cycles, writeback 128 cycles of reads and 32 zero beats,

@@ -244,7 +244,7 @@ Measurement
      - tiles alternating 28 and 4 entries. Rate against 32 / LANES
    * - ``test=sparse``
      - chunks of 48 and 64 entries. Rate against 32 / LANES
-   * - ``test=onecam``
+   * - ``test=one_per_cell``
      - 64-entry chunks, one entry per cell, four 16-entry tiles. Rate against
        32 / LANES
    * - ``test=grouped_empty``
