@@ -2,7 +2,7 @@
 package bgu_pkg;
 
   // SIZING
-  localparam int LANES = 8;
+  localparam int LANES = 4;
   localparam int PASSES_PER_GROUP = 8 / LANES;
 
   // ENTRY FIELDS

@@ -1,0 +1,20 @@
+// Reorder buffer half: one single-port fakeram_256x128.
+module bgu_sram_rob (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write_enable,
+  input  logic [7:0]   addr,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write_enable),
+    .addr_in (addr),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
