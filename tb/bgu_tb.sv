@@ -24,6 +24,14 @@ module bgu_tb;
     forever #2.5 reg_clk = ~reg_clk;
   end
 
+  // rst_n as the bench's sources, sink and model take it: low at a clk edge, or fallen since
+  // the edge before, so that a pulse between two edges resets them as it resets the core
+  bit  core_fell = 1'b0;
+  wire core_reset = !rst_n || core_fell;
+
+  always @(negedge rst_n) core_fell = 1'b1;
+  always @(posedge clk) core_fell <= 1'b0;
+
   longint cycle = 0;
   longint reg_cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
@@ -110,7 +118,7 @@ module bgu_tb;
 
   bgu_tb_memory memory (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (!core_reset),
     .mem_arvalid          (mem_arvalid),
     .mem_arready          (mem_arready),
     .mem_araddr           (mem_araddr),
@@ -453,7 +461,7 @@ module bgu_tb;
   bit          stop_at_boundary = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (core_reset) begin
       source_queue.delete();
       entry_tvalid <= 1'b0;
       source_mid_chunk = 1'b0;
@@ -488,7 +496,7 @@ module bgu_tb;
 
   // READ ADDRESS ORDER
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (core_reset) begin
       expected_bursts.delete();
       expected_burst_chunk.delete();
     end else if (mem_arvalid && mem_arready) begin
@@ -513,7 +521,7 @@ module bgu_tb;
 
   always @(posedge clk) begin
     logic [255:0] expected;
-    if (!rst_n) begin
+    if (core_reset) begin
       expected_beats.delete();
       expected_beat_chunk.delete();
       bev_ready <= 1'b0;
@@ -544,7 +552,7 @@ module bgu_tb;
   int read_error_base = 0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (core_reset) begin
       /* verilator unroll_disable */
       for (int c = 0; c < 8; c++) begin
         config_base[c] = '0;
@@ -1160,6 +1168,152 @@ module bgu_tb;
       sizes.push_back(size);
   endfunction
 
+  // ROUNDING DATA
+  // An entry whose lane value in one channel is exactly the target. Three taps make the sum
+  // coarsely and a tap with a feature of 1 to 14 trims it to within 7 of 16 x target, which the
+  // lane's own rounding turns into the target. A channel of -1 lets the search choose it.
+  function automatic bit lane_entry(input int target, input logic [14:0] tags [$], inout int channel,
+                                    input int cell_number, input int slot, output logic [63:0] entry);
+    /* verilator no_inline_task */
+    int  feature [4];
+    int  weight [4];
+    int  sign;
+    int  rest;
+    int  fine;
+    int  sum;
+    sign = target < 0 ? -1 : 1;
+    /* verilator unroll_disable */
+    foreach (tags[t]) begin
+      /* verilator unroll_disable */
+      for (int oy = 0; oy < 7; oy++) begin
+        /* verilator unroll_disable */
+        for (int ox = 0; ox < 7; ox++) begin
+          /* verilator unroll_disable */
+          for (int c = 0; c < 32; c++) begin
+            if (channel >= 0 && c != channel)
+              continue;
+            fine = -1;
+            /* verilator unroll_disable */
+            for (int tap = 0; tap < 4; tap++) begin
+              feature[tap] = int'($signed(feature_byte(feature_address(tile_address(tags[t]), ox + tap % 2, oy + tap / 2, c),
+                                                       feature_seed)));
+              if (sign * feature[tap] >= 1 && sign * feature[tap] <= 14)
+                fine = tap;
+            end
+            if (fine < 0)
+              continue;
+            rest = 16 * sign * target;
+            /* verilator unroll_disable */
+            for (int tap = 0; tap < 4; tap++) begin
+              weight[tap] = 0;
+              if (tap != fine && sign * feature[tap] > 0) begin
+                weight[tap] = rest / (sign * feature[tap]) > 255 ? 255 : rest / (sign * feature[tap]);
+                rest -= weight[tap] * sign * feature[tap];
+              end
+            end
+            weight[fine] = (rest + sign * feature[fine] / 2) / (sign * feature[fine]);
+            if (weight[fine] > 255)
+              continue;
+            sum = 0;
+            /* verilator unroll_disable */
+            for (int tap = 0; tap < 4; tap++)
+              sum += feature[tap] * weight[tap];
+            if (rhe(longint'(sum), 4) != longint'(target))
+              continue;
+            entry = '0;
+            /* verilator unroll_disable */
+            for (int tap = 0; tap < 4; tap++)
+              entry[8 * tap +: 8] = 8'(weight[tap]);
+            entry[OX_LSB +: 3] = 3'(ox);
+            entry[OY_LSB +: 3] = 3'(oy);
+            entry[CAMERA_LSB + 2 : TILE_X_LSB] = tags[t];
+            entry[SLOT_BIT] = 1'(slot);
+            entry[CELL_LSB +: 6] = 6'(cell_number);
+            channel = c;
+            return 1'b1;
+          end
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic longint floor_divide(input longint value, input longint divisor);
+    return (value < 0 && value % divisor != 0) ? value / divisor - 1 : value / divisor;
+  endfunction
+
+  // Values x whose product x S lies on or next to a rounding point k 2^(SHIFT-1), k odd, so that
+  // the remainder is exactly half, just above or just below, with even and odd quotients. Where
+  // no point is in reach, the largest values stand in.
+  function automatic void rounding_values(input int shift, input int scale, input int limit, output int values [$]);
+    /* verilator no_inline_task */
+    longint point;
+    longint low;
+    longint high;
+    values.delete();
+    /* verilator unroll_disable */
+    for (int k = -5; k <= 5; k += 2) begin
+      point = longint'(k) <<< (shift - 1);
+      low = floor_divide(point, longint'(scale));
+      high = floor_divide(point + longint'(scale) - 1, longint'(scale));
+      /* verilator unroll_disable */
+      for (longint x = low - (low == high ? 1 : 0); x <= high + (low == high ? 1 : 0); x++)
+        if (x != 0 && x >= -longint'(limit) && x <= longint'(limit))
+          values.push_back(int'(x));
+    end
+    if (values.size() == 0)
+      values = '{limit, -limit, limit - 1, 1 - limit};
+  endfunction
+
+  // One chunk of such products at one shift: single slots use SCALE_ONE, paired slots SCALE_TWO
+  task automatic rounding_phase(input int shift, input int scale_one, input int scale_two);
+    int          singles [$];
+    int          pairs [$];
+    logic [14:0] tags [$];
+    logic [63:0] first;
+    logic [63:0] second;
+    int          channel;
+    int          cell_number;
+    int          wanted;
+    stop_and_wait_idle();
+    set_scale(scale_one, scale_two, shift);
+    start_block();
+    rounding_values(shift, scale_one, 4096, singles);
+    rounding_values(shift, scale_two, 8192, pairs);
+    chunk.delete();
+    chunk_tags.delete();
+    /* verilator unroll_disable */
+    for (int t = 0; t < 12; t++)
+      tags.push_back(new_tag());
+    cell_number = 0;
+    /* verilator unroll_disable */
+    foreach (singles[i]) begin
+      channel = -1;
+      if (cell_number < CELLS && lane_entry(singles[i], tags, channel, cell_number, draw(2), first)) begin
+        chunk.push_back(first);
+        cell_number++;
+      end
+    end
+    /* verilator unroll_disable */
+    foreach (pairs[i]) begin
+      channel = -1;
+      if (cell_number < CELLS && lane_entry(pairs[i] / 2, tags, channel, cell_number, 0, first)
+          && lane_entry(pairs[i] - pairs[i] / 2, tags, channel, cell_number, 1, second)) begin
+        chunk.push_back(first);
+        chunk.push_back(second);
+        cell_number++;
+      end
+    end
+    wanted = singles.size() + pairs.size();
+    $display("rounding at shift %0d, scales %0d and %0d: %0d of %0d products built", shift, scale_one, scale_two,
+             cell_number, wanted);
+    if (cell_number < wanted - 4)
+      fail($sformatf("rounding at shift %0d: only %0d of %0d products built", shift, cell_number, wanted));
+    shuffle_chunk();
+    send_chunk();
+    drain(20000, "rounding at large shifts");
+  endtask
+
   // START-UP
   task automatic bring_up();
     rst_n = 1'b0;
@@ -1309,6 +1463,7 @@ module bgu_tb;
 
   task automatic test_tags();
     int          sizes [$];
+    int          shifts [$];
     logic [14:0] tags [$];
     logic [14:0] tag_a;
     logic [14:0] tag_b;
@@ -1375,6 +1530,14 @@ module bgu_tb;
     shuffle_chunk();
     send_chunk();
 
+    // the same in the other chunk buffer, unshuffled
+    chunk.delete();
+    tag_a = new_tag();
+    /* verilator unroll_disable */
+    for (int k = 0; k < 128; k++)
+      chunk.push_back(make_entry(tag_a, k % 64, k / 64));
+    send_chunk();
+
     // 131 entries: the last three are dropped although they are well formed
     fixed_sizes(sizes, 8, 16);
     build_chunk(sizes, PAIRS, 0, SHUFFLED);
@@ -1403,6 +1566,27 @@ module bgu_tb;
     /* verilator unroll_disable */
     for (int k = 0; k < 3; k++)
       chunk.push_back(make_illegal(make_entry(tags[k], k, 1), k + 1));
+    send_chunk();
+
+    // sixteen buckets with a long last one, then single spill entries of five tags, one tag
+    // twice, and a spill entry that overwrites an entry of a bucket
+    chunk.delete();
+    chunk_tags.delete();
+    tags.delete();
+    /* verilator unroll_disable */
+    for (int t = 0; t < 21; t++)
+      tags.push_back(new_tag());
+    /* verilator unroll_disable */
+    for (int t = 0; t < 15; t++)
+      chunk.push_back(make_entry(tags[t], t, 1));
+    /* verilator unroll_disable */
+    for (int k = 0; k < 40; k++)
+      chunk.push_back(make_entry(tags[15], 15 + k, 0));
+    /* verilator unroll_disable */
+    for (int t = 16; t < 21; t++)
+      chunk.push_back(make_entry(tags[t], 39 + t, 1));
+    chunk.push_back(make_entry(tags[17], 60, 0));
+    chunk.push_back(make_entry(tags[19], 20, 0));
     send_chunk();
 
     // two tags at one address, wrapped addresses, duplicates inside a bucket
@@ -1436,6 +1620,18 @@ module bgu_tb;
       build_chunk(sizes, ANY, 0, SHUFFLED);
       send_chunk();
       drain(20000, "scale and shift extremes");
+    end
+
+    // rounding points at large shifts, with SCALE_ONE and SCALE_TWO
+    shifts = '{16, 17, 18, 19, 20, 21, 22, 24, 26};
+    /* verilator unroll_disable */
+    foreach (shifts[k]) begin
+      if (shifts[k] >= 22)
+        rounding_phase(shifts[k], 255, 255);
+      else if (shifts[k] % 2 == 0)
+        rounding_phase(shifts[k], 128, 160);
+      else
+        rounding_phase(shifts[k], 192, 128);
     end
     check_counters("after the extremes");
 
@@ -1543,6 +1739,77 @@ module bgu_tb;
       stop_and_wait_idle();
   endtask
 
+  // rst_n asserted between clk edges while a port is high: 0 bev_valid with bev_ready low, 1
+  // bev_valid with bev_ready high, 2 entry_tready, 3 mem_rready, 4 mem_arvalid. The monitor
+  // checks the ports at the first edge.
+  task automatic core_reset_with_port_high(input int port);
+    int     sizes [$];
+    longint limit;
+    bit     high;
+    set_scale(1 + draw(255), 1 + draw(255), 6 + draw(6));
+    random_cameras(1'b0);
+    sink_force_low = port == 0;
+    start_block();
+    if (port != 2) begin
+      fixed_sizes(sizes, 4, 8);
+      build_chunk(sizes, PAIRS, 0, SHUFFLED);
+      send_chunk();
+    end
+    limit = cycle + 20000;
+    do begin
+      @(posedge clk);
+      #(clk_period_ns * 0.3);
+      case (port)
+        0, 1: high = bev_valid && bev_ready == (port == 1);
+        2: high = entry_tready;
+        3: high = mem_rready;
+        default: high = mem_arvalid;
+      endcase
+    end while (!high && cycle < limit);
+    if (!high)
+      fail($sformatf("port %0d never high before the core reset", port));
+    rst_n = 1'b0;
+    repeat (3 + draw(8)) @(posedge clk);
+    #(clk_period_ns * (real'(draw(100)) + 0.5) / 100.0);
+    rst_n = 1'b1;
+    sink_force_low = 1'b0;
+    wait_core_ready();
+  endtask
+
+  // A pulse of rst_n of half a clk cycle that spans no clk or reg_clk edge, in mid-traffic, with a
+  // CORE read raised on the reg_clk edge before it. The front end sees the read first on the edge
+  // after the pulse, while the core is in reset, so it must read 1.
+  task automatic core_reset_short_pulse();
+    int          sizes [$];
+    logic [31:0] unused;
+    bit          abandoned;
+    set_scale(1 + draw(255), 1 + draw(255), 6 + draw(6));
+    random_cameras(1'b0);
+    start_block();
+    fixed_sizes(sizes, 4, 16);
+    build_chunk(sizes, PAIRS, 0, SHUFFLED);
+    send_chunk();
+    wait (source_taken_in_chunk > 10);
+    @(posedge reg_clk);
+    #4.0;
+    fork
+      reg_access(1'b0, ADDR_CORE, 32'd0, unused, abandoned);
+    join_none
+    wait (request_state == 1);
+    @(posedge clk);
+    #(clk_period_ns * 0.25);
+    rst_n = 1'b0;
+    #(clk_period_ns * 0.5);
+    rst_n = 1'b1;
+    wait (request_done || request_abandoned);
+    if (request_abandoned || request_read_data != 32'h1)
+      fail($sformatf("CORE read on the reg_clk edge after a short core reset returns %h", request_read_data));
+    wait_core_ready();
+    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, IDLE, "STATUS after a short core reset");
+    check_counters("after a short core reset");
+    check_config_readback();
+  endtask
+
   task automatic test_core_reset();
     int          sizes [$];
     logic [31:0] value;
@@ -1618,6 +1885,12 @@ module bgu_tb;
     /* verilator unroll_disable */
     for (int phase = 0; phase < 4; phase++)
       core_reset_in_handshake(phase);
+
+    // rst_n with each port high, then a pulse shorter than a clk cycle
+    /* verilator unroll_disable */
+    for (int port = 0; port < 5; port++)
+      core_reset_with_port_high(port);
+    core_reset_short_pulse();
 
     set_scale(1 + draw(255), 1 + draw(255), 6 + draw(6));
     random_cameras(1'b0);

@@ -83,6 +83,47 @@ module bgu_tb_monitor (
     rst_previous = rst_n;
   end
 
+  // FIRST EDGE OF A CORE RESET
+  // rst_n acts at once, so the ports are low at the first clk edge after its fall, also when it
+  // rises again before that edge. The ports are taken at the edge and judged a picosecond later,
+  // once a fall in the same time step is known: such an edge is a race and is left out.
+  realtime reset_fall_time = -1.0;
+  realtime previous_edge_time = 0.0;
+  bit      pulse_release_edge = 1'b0;
+
+  always @(negedge rst_n) reset_fall_time = $realtime;
+
+  always @(posedge clk) begin
+    logic    tready_at_edge;
+    logic    arvalid_at_edge;
+    logic    rready_at_edge;
+    logic    bev_valid_at_edge;
+    logic    rst_at_edge;
+    realtime edge_time;
+    bit      fell;
+    tready_at_edge = entry_tready;
+    arvalid_at_edge = mem_arvalid;
+    rready_at_edge = mem_rready;
+    bev_valid_at_edge = bev_valid;
+    rst_at_edge = rst_n;
+    edge_time = $realtime;
+    #0.001;
+    fell = reset_fall_time >= previous_edge_time && reset_fall_time < edge_time;
+    if (core_checking && (fell || pulse_release_edge)) begin
+      if (tready_at_edge)
+        report("entry_tready high at the first clk edge of a core reset");
+      if (arvalid_at_edge)
+        report("mem_arvalid high at the first clk edge of a core reset");
+      if (rready_at_edge)
+        report("mem_rready high at the first clk edge of a core reset");
+      if (bev_valid_at_edge)
+        report("bev_valid high at the first clk edge of a core reset");
+    end
+    // a pulse that ended before the edge is still being released on the next one
+    pulse_release_edge = fell && rst_at_edge;
+    previous_edge_time = edge_time;
+  end
+
   // REGISTER SIDE
   bit          reg_checking = 1'b0;
   logic        reg_rst_previous = 1'b0;
