@@ -35,11 +35,22 @@ module bgu_writeback
   output logic                          writeback_idle
 );
 
-  // Eight lanes gather as fast as writeback reads, so a run of empty cells needs twelve beats in hand
-  localparam int FIFO_DEPTH = (LANES == 8) ? 12 : 4;
+  // At eight lanes the gather writes as fast as writeback reads, so a cell with one valid slot
+  // shares its read cycles with the next such cell, which gets a second arithmetic path. At four
+  // lanes the gather takes eight cycles per entry, and one path reading a cell in four keeps up.
+  localparam bit PAIRING = (LANES == 8);
+  localparam int PATHS = PAIRING ? 2 : 1;
+
+  // Eight lanes gather as fast as writeback reads, so a run of empty cells needs twelve beats in
+  // hand. At four lanes three beats keep one cell read every four cycles, because a beat is popped
+  // in the ninth cycle after its first read, and the gather leaves the reads twice that time.
+  localparam int FIFO_DEPTH = PAIRING ? 12 : 3;
   localparam int POINTER_W = $clog2(FIFO_DEPTH);
   localparam int COUNT_W = $clog2(FIFO_DEPTH + 1);
-  localparam int STAGES = 8;
+
+  // Stage 0 is the read request, stage 1 the macro output and stage 4 the beat write
+  localparam int STAGES = 5;
+  localparam int WRITE_STAGE = 4;
 
   // BUFFER START
   logic                       start_pointer;
@@ -78,19 +89,15 @@ module bgu_writeback
   end
 
   // READ WALKER
-  // A cell with one valid slot reads one macro, so the next occupied cell is read from the other
-  // macro in the same cycles when it holds only the other slot; its beat follows in the FIFO
   logic             read_buffer;
   logic [CELLS-1:0] remaining;
   logic [6:0]       cells_left;
   logic             in_cell;
   logic [5:0]       current_cell;
-  logic [5:0]       paired_cell;
-  logic             paired;
-  logic             paired_slot;
+  logic [1:0]       current_slots;
   logic [1:0]       group;
   logic [5:0]       next_cell;
-  logic [5:0]       second_cell;
+  logic [1:0]       next_slots;
   logic             next_ready;
   logic             released;
   logic [COUNT_W-1:0] reserved;
@@ -105,14 +112,11 @@ module bgu_writeback
   logic             pop;
   logic             push_any;
   logic [5:0]       lowest_cell;
-  logic [5:0]       following_cell;
-  logic [1:0]       next_slots;
-  logic [1:0]       second_slots;
+  logic [CELLS-1:0] taken;
+  logic             last_two_pair;
 
   assign next_slots = copy_valid[read_buffer][next_cell];
-  assign second_slots = copy_valid[read_buffer][second_cell];
   assign credit_ok = reserved < COUNT_W'(FIFO_DEPTH);
-  assign pair_ok = (cells_left >= 7'd2) && (reserved <= COUNT_W'(FIFO_DEPTH - 2)) && (next_slots != 2'b11) && (second_slots != 2'b11) && (next_slots != second_slots);
   assign issue_next = read_active && in_cell;
   assign issue_first = read_active && !in_cell && (cells_left != 7'd0) && next_ready && credit_ok;
   assign issue_pair = issue_first && pair_ok;
@@ -121,12 +125,10 @@ module bgu_writeback
   // The next buffer may start in the cycle of the last read issue, so reads run on without a gap
   assign read_free = !read_active || (issue_next && (group == 2'd3) && (cells_left == 7'd0) && (released || release_now));
 
-  // Lowest and second-lowest remaining cells; a start looks at the new buffer directly
+  // Lowest remaining cell; a start looks at the new buffer directly
   logic [CELLS-1:0] search;
-  logic [CELLS-1:0] search_rest;
 
   assign search = start_valid ? start_occupied : remaining;
-  assign search_rest = search & (search - 64'd1);
 
   always_comb begin
     logic [7:0] group_any;
@@ -150,28 +152,76 @@ module bgu_writeback
     lowest_cell = {first_group, first_bit};
   end
 
-  always_comb begin
-    logic [7:0] group_any;
-    logic [2:0] first_group;
-    logic [2:0] first_bit;
-    for (int g = 0; g < 8; g++) begin
-      group_any[g] = |search_rest[8*g +: 8];
+  // CELL PAIRING
+  // A cell with one valid slot reads one macro, so the next occupied cell is read from the other
+  // macro in the same cycles when it holds only the other slot; its beat follows in the FIFO
+  logic [5:0] paired_cell;      // of the cell in progress
+  logic       paired;
+  logic       paired_slot;
+  logic [5:0] second_cell;      // of the next issue
+  logic       second_slot;
+
+  if (PAIRING) begin : g_pairing
+    logic [CELLS-1:0] search_rest;
+    logic [5:0]       following_cell;
+    logic [1:0]       second_slots;
+
+    assign search_rest = search & (search - 64'd1);
+    assign second_slots = copy_valid[read_buffer][second_cell];
+    assign second_slot = second_slots[1];
+    assign pair_ok = (cells_left >= 7'd2) && (reserved <= COUNT_W'(FIFO_DEPTH - 2)) && (next_slots != 2'b11) && (second_slots != 2'b11) && (next_slots != second_slots);
+    assign last_two_pair = next_ready && (cells_left == 7'd2) && pair_ok;
+    assign taken = (CELLS'(1) << next_cell) | (issue_pair ? (CELLS'(1) << second_cell) : '0);
+
+    always_comb begin
+      logic [7:0] group_any;
+      logic [2:0] first_group;
+      logic [2:0] first_bit;
+      for (int g = 0; g < 8; g++) begin
+        group_any[g] = |search_rest[8*g +: 8];
+      end
+      first_group = 3'd0;
+      for (int g = 7; g >= 0; g--) begin
+        if (group_any[g]) begin
+          first_group = 3'(g);
+        end
+      end
+      first_bit = 3'd0;
+      for (int i = 7; i >= 0; i--) begin
+        if (search_rest[8*first_group + i]) begin
+          first_bit = 3'(i);
+        end
+      end
+      following_cell = {first_group, first_bit};
     end
-    first_group = 3'd0;
-    for (int g = 7; g >= 0; g--) begin
-      if (group_any[g]) begin
-        first_group = 3'(g);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        second_cell <= 6'd0;
+        paired_cell <= 6'd0;
+        paired <= 1'b0;
+        paired_slot <= 1'b0;
+      end else begin
+        second_cell <= following_cell;
+        if (issue_first) begin
+          paired_cell <= second_cell;
+          paired <= issue_pair;
+          paired_slot <= second_slot;
+        end
       end
     end
-    first_bit = 3'd0;
-    for (int i = 7; i >= 0; i--) begin
-      if (search_rest[8*first_group + i]) begin
-        first_bit = 3'(i);
-      end
-    end
-    following_cell = {first_group, first_bit};
+  end else begin : g_single
+    assign pair_ok = 1'b0;
+    assign last_two_pair = 1'b0;
+    assign taken = CELLS'(1) << next_cell;
+    assign second_cell = 6'd0;
+    assign second_slot = 1'b0;
+    assign paired_cell = 6'd0;
+    assign paired = 1'b0;
+    assign paired_slot = 1'b0;
   end
 
+  // EARLY RELEASE
   // A release leaves at most 8 + PASS_AFTER_FREE read issues, all free of stalls, so the last
   // read of this buffer comes just before the first ROB write of a pass issued on the release.
   // The gather issues its first pass two cycles after rob_free rises (issue, then entry read);
@@ -179,9 +229,6 @@ module bgu_writeback
   // is counted as one issue, so other pairs overstate the reads left and only delay the release.
   localparam int PASS_AFTER_FREE = 2;
 
-  logic last_two_pair;
-
-  assign last_two_pair = next_ready && (cells_left == 7'd2) && pair_ok;
   assign reads_left = {cells_left - 7'(last_two_pair), 2'b00} + (in_cell ? 9'd4 - 9'(group) : 9'd0);
   assign release_now = read_active && !released && (reads_left <= 9'(8 + PASS_AFTER_FREE)) && (8'(reserved) + 8'(cells_left) <= 8'(FIFO_DEPTH)) && (in_cell || read_done || (next_ready && credit_ok));
 
@@ -194,12 +241,9 @@ module bgu_writeback
       cells_left <= 7'd0;
       in_cell <= 1'b0;
       current_cell <= 6'd0;
-      paired_cell <= 6'd0;
-      paired <= 1'b0;
-      paired_slot <= 1'b0;
+      current_slots <= 2'b00;
       group <= 2'd0;
       next_cell <= 6'd0;
-      second_cell <= 6'd0;
       next_ready <= 1'b0;
       released <= 1'b0;
       release_valid <= 1'b0;
@@ -208,7 +252,6 @@ module bgu_writeback
       release_valid <= release_now;
       release_buf <= read_buffer;
       next_cell <= lowest_cell;
-      second_cell <= following_cell;
       next_ready <= 1'b1;
       if (start_valid) begin
         start_pointer <= !start_pointer;
@@ -227,15 +270,10 @@ module bgu_writeback
           read_active <= 1'b0;
         end
         if (issue_first) begin
-          remaining[next_cell] <= 1'b0;
-          if (issue_pair) begin
-            remaining[second_cell] <= 1'b0;
-          end
-          cells_left <= cells_left - (issue_pair ? 7'd2 : 7'd1);
+          remaining <= remaining & ~taken;
+          cells_left <= cells_left - 7'd1 - 7'(issue_pair);
           current_cell <= next_cell;
-          paired_cell <= second_cell;
-          paired <= issue_pair;
-          paired_slot <= second_slots[1];
+          current_slots <= next_slots;
           in_cell <= 1'b1;
           group <= 2'd1;
           next_ready <= 1'b0;
@@ -255,12 +293,11 @@ module bgu_writeback
     if (!rst_n) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved + (issue_pair ? COUNT_W'(2) : COUNT_W'(issue_first)) - COUNT_W'(pop);
+      reserved <= reserved + COUNT_W'(issue_first) + COUNT_W'(issue_pair) - COUNT_W'(pop);
     end
   end
 
   // READ PIPELINE TAGS
-  // Stage 0 is the read request, stage 1 the macro output, stage 7 the beat assembly
   logic [STAGES-1:0]      tag_valid;
   logic [STAGES-1:0][1:0] tag_group;
   logic [STAGES-1:0]      tag_paired;
@@ -276,8 +313,8 @@ module bgu_writeback
   assign issue_paired = in_cell ? paired : issue_pair;
   assign issue_cell = in_cell ? current_cell : next_cell;
   assign issue_other_cell = in_cell ? paired_cell : second_cell;
-  assign issue_other_slot = in_cell ? paired_slot : second_slots[1];
-  assign issue_slots = copy_valid[read_buffer][issue_cell];
+  assign issue_other_slot = in_cell ? paired_slot : second_slot;
+  assign issue_slots = in_cell ? current_slots : next_slots;
   assign issue_group = in_cell ? group : 2'd0;
 
   always_ff @(posedge clk) begin
@@ -294,185 +331,285 @@ module bgu_writeback
     tag_slots <= {tag_slots[1:0], issue_slots};
     tag_paired_slot <= {tag_paired_slot[0], issue_other_slot};
     read_buf <= read_buffer;
-    for (int s = 0; s < 2; s++) begin
-      read_addr[s] <= {(issue_paired && (issue_other_slot == 1'(s))) ? issue_other_cell : issue_cell, issue_group};
+  end
+
+  // A paired cell is read from the macro of its slot
+  if (PAIRING) begin : g_paired_address
+    always_ff @(posedge clk) begin
+      for (int s = 0; s < 2; s++) begin
+        read_addr[s] <= {(issue_paired && (issue_other_slot == 1'(s))) ? issue_other_cell : issue_cell, issue_group};
+      end
+    end
+  end else begin : g_address
+    always_ff @(posedge clk) begin
+      for (int s = 0; s < 2; s++) begin
+        read_addr[s] <= {issue_cell, issue_group};
+      end
     end
   end
 
   assign read_valid = tag_valid[0];
 
-  // DATA PIPELINE, PATH 0 FOR THE CELL AND PATH 1 FOR ITS PAIRED CELL
+  // ROUNDING MASKS
+  // The product has at most 25 bits, so every shift above 25 rounds to zero as 25 does
+  logic [4:0]  shift_limited;
+  logic [25:0] half;
+  logic [24:0] below_mask;
+  logic [25:0] above_mask;
+  logic        tie_enable;
+
+  assign shift_limited = (shift > 5'd25) ? 5'd25 : shift;
+  assign tie_enable = (shift_limited != 5'd0);
+  assign half = tie_enable ? 26'd1 << (shift_limited - 5'd1) : 26'd0;
+  assign below_mask = (25'd1 << shift_limited) - 25'd1;
+  assign above_mask = ~{below_mask[18:0], 7'h7f};
+
+  // DATA PIPELINE, ONE PATH PER CELL READ IN THE SAME CYCLES
   logic pipe_clk;
 
   bgu_icg u_pipe_icg (
     .clk         (clk),
-    .enable      (|tag_valid[6:1]),
+    .enable      (|tag_valid[WRITE_STAGE-1:1]),
     .test_enable (test_enable),
     .gated_clk   (pipe_clk)
   );
 
-  logic [1:0][1:0][7:0][15:0] masked;
-  logic [1:0][7:0][16:0]      slot_sum;
-  logic [1:0][7:0]            scale;
-  logic [1:0][7:0][20:0]      partial_low;
-  logic [1:0][7:0][20:0]      partial_high;
-  logic [1:0][7:0][24:0]      product;
-  logic [1:0][7:0][7:0]       quotient_low;
-  logic [1:0][7:0]            over;
-  logic [1:0][7:0]            under;
-  logic [1:0][7:0]            round_up;
-  logic [1:0][7:0][7:0]       result;
-
-  // Path 1 carries one slot, so its second input is zero
-  always_ff @(posedge pipe_clk) begin
-    for (int k = 0; k < 8; k++) begin
-      for (int s = 0; s < 2; s++) begin
-        masked[0][s][k] <= tag_slots[1][s] ? read_data[s][16*k +: 16] : 16'd0;
-      end
-      masked[1][0][k] <= read_data[tag_paired_slot[1]][16*k +: 16];
-      masked[1][1][k] <= 16'd0;
+  // Radix-4 Booth digits of an unsigned scale: multiple of one or two, and sign
+  function automatic logic [2:0][4:0] booth_digits(input logic [7:0] scale);
+    logic [10:0] bits;
+    bits = {2'b00, scale, 1'b0};
+    for (int i = 0; i < 5; i++) begin
+      booth_digits[0][i] = bits[2*i+1] ^ bits[2*i];
+      booth_digits[1][i] = (bits[2*i+2] && !bits[2*i+1] && !bits[2*i]) || (!bits[2*i+2] && bits[2*i+1] && bits[2*i]);
+      booth_digits[2][i] = bits[2*i+2];
     end
-  end
+  endfunction
 
-  // Only occupied cells are read, so a cell with one slot uses SCALE_ONE
-  always_ff @(posedge pipe_clk) begin
-    for (int path = 0; path < 2; path++) begin
-      for (int k = 0; k < 8; k++) begin
-        slot_sum[path][k] <= 17'($signed(masked[path][0][k])) + 17'($signed(masked[path][1][k]));
+  // Sum and carry of three rows
+  function automatic logic [1:0][25:0] compress(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c);
+    logic [25:0] carry;
+    carry = (a & b) | (a & c) | (b & c);
+    return {carry[24:0], 1'b0, a ^ b ^ c};
+  endfunction
+
+  // Arithmetic shift by the high bits of the amount first, so each later step needs fewer bits
+  function automatic logic [7:0] shift_low(input logic [25:0] value, input logic [4:0] amount);
+    logic signed [25:0] shifted;
+    shifted = value;
+    for (int b = 4; b >= 0; b--) begin
+      if (amount[b]) begin
+        shifted = shifted >>> (1 << b);
       end
     end
-    scale[0] <= (tag_slots[2] == 2'b11) ? scale_two : scale_one;
-    scale[1] <= scale_one;
-  end
+    return shifted[7:0];
+  endfunction
 
-  // Scale multiply split by weight nibble, then added in the next stage
-  always_ff @(posedge pipe_clk) begin
-    for (int path = 0; path < 2; path++) begin
-      for (int k = 0; k < 8; k++) begin
-        partial_low[path][k] <= 21'($signed(slot_sum[path][k]) * $signed({1'b0, scale[path][3:0]}));
-        partial_high[path][k] <= 21'($signed(slot_sum[path][k]) * $signed({1'b0, scale[path][7:4]}));
-      end
-    end
-  end
+  logic [PATHS-1:0][7:0][7:0] result;
 
-  always_ff @(posedge pipe_clk) begin
-    for (int path = 0; path < 2; path++) begin
-      for (int k = 0; k < 8; k++) begin
-        product[path][k] <= 25'({{4{partial_high[path][k][20]}}, partial_high[path][k]} <<< 4) + {{4{partial_low[path][k][20]}}, partial_low[path][k]};
-      end
-    end
-  end
+  for (genvar path = 0; path < PATHS; path++) begin : g_path
+    logic [7:0]       scale;
+    logic [7:0][16:0] slot_sum;
+    logic [4:0]       digit_one;
+    logic [4:0]       digit_two;
+    logic [4:0]       digit_negative;
+    logic [25:0]      correction;
+    logic [7:0][14:0] low_total;       // bits 13 to 0 and their carry
+    logic [7:0][11:0] partial_sum;     // bits 25 to 14
+    logic [7:0][11:0] partial_carry;
 
-  // Round half to even and shift, with the saturation bounds taken from the quotient. A 25-bit
-  // product shifted by 26 or more gives the same quotient and rounding, so the shift is limited.
-  logic [4:0] shift_limited;
+    // Stage 1 and 2: slot values and their sum. Only occupied cells are read, so a cell with one
+    // slot uses SCALE_ONE. The paired path carries one slot.
+    if (path == 0) begin : g_both_slots
+      logic [1:0][7:0][15:0] masked;
 
-  assign shift_limited = (shift > 5'd26) ? 5'd26 : shift;
-
-  always_ff @(posedge pipe_clk) begin
-    for (int path = 0; path < 2; path++) begin
-      for (int k = 0; k < 8; k++) begin
-        logic signed [25:0] wide;
-        logic signed [25:0] quotient;
-        logic [25:0]        below_mask;
-        logic               half_bit;
-        logic               sticky;
-        wide = 26'($signed(product[path][k]));
-        quotient = wide >>> shift_limited;
-        below_mask = (26'd1 << shift_limited) - 26'd1;
-        half_bit = (shift_limited != 5'd0) && wide[shift_limited - 5'd1];
-        sticky = |(wide & (below_mask >> 1));
-        round_up[path][k] <= half_bit && (sticky || quotient[0]);
-        over[path][k] <= !quotient[25] && (quotient[24:7] != 18'd0);
-        under[path][k] <= quotient[25] && (quotient[24:7] != {18{1'b1}});
-        quotient_low[path][k] <= quotient[7:0];
-      end
-    end
-  end
-
-  always_ff @(posedge pipe_clk) begin
-    for (int path = 0; path < 2; path++) begin
-      for (int k = 0; k < 8; k++) begin
-        if (under[path][k]) begin
-          result[path][k] <= 8'h80;
-        end else if (over[path][k] || ((quotient_low[path][k] == 8'h7f) && round_up[path][k])) begin
-          result[path][k] <= 8'h7f;
-        end else begin
-          result[path][k] <= quotient_low[path][k] + 8'(round_up[path][k]);
+      always_ff @(posedge pipe_clk) begin
+        for (int k = 0; k < 8; k++) begin
+          for (int s = 0; s < 2; s++) begin
+            masked[s][k] <= tag_slots[1][s] ? read_data[s][16*k +: 16] : 16'd0;
+          end
         end
       end
+
+      always_ff @(posedge pipe_clk) begin
+        for (int k = 0; k < 8; k++) begin
+          slot_sum[k] <= 17'($signed(masked[0][k])) + 17'($signed(masked[1][k]));
+        end
+      end
+
+      assign scale = (tag_slots[2] == 2'b11) ? scale_two : scale_one;
+    end else begin : g_one_slot
+      logic [7:0][15:0] masked;
+
+      always_ff @(posedge pipe_clk) begin
+        for (int k = 0; k < 8; k++) begin
+          masked[k] <= read_data[tag_paired_slot[1]][16*k +: 16];
+        end
+      end
+
+      always_ff @(posedge pipe_clk) begin
+        for (int k = 0; k < 8; k++) begin
+          slot_sum[k] <= 17'($signed(masked[k]));
+        end
+      end
+
+      assign scale = scale_one;
+    end
+
+    // Stage 2 also takes the scale digits. The multiples are added with their sign bits inverted,
+    // and the correction row takes back 341 x 2^17 for them. It also holds the +1 of every
+    // negative digit and half of the rounding step, so that the final add rounds half up.
+    always_ff @(posedge pipe_clk) begin
+      logic [2:0][4:0] digits;
+      logic [25:0]     negative_ones;
+      digits = booth_digits(scale);
+      negative_ones = '0;
+      for (int i = 0; i < 5; i++) begin
+        negative_ones[2*i] = digits[2][i];
+      end
+      digit_one <= digits[0];
+      digit_two <= digits[1];
+      digit_negative <= digits[2];
+      correction <= half + negative_ones - (26'd341 << 17);
+    end
+
+    // Stage 3: five Booth multiples and the correction row in a carry-save tree. The low 14 bits
+    // are added here already, so only their carry and 24 bits of sum and carry are registered.
+    always_ff @(posedge pipe_clk) begin
+      for (int k = 0; k < 8; k++) begin
+        logic [5:0][25:0] rows;
+        logic [1:0][25:0] level_a;
+        logic [1:0][25:0] level_b;
+        logic [1:0][25:0] level_c;
+        logic [1:0][25:0] level_d;
+        for (int i = 0; i < 5; i++) begin
+          logic [17:0] multiple;
+          multiple = ({18{digit_one[i]}} & {slot_sum[k][16], slot_sum[k]}) | ({18{digit_two[i]}} & {slot_sum[k], 1'b0});
+          multiple = multiple ^ {18{digit_negative[i]}};
+          rows[i] = 26'({!multiple[17], multiple[16:0]}) << (2 * i);
+        end
+        rows[5] = correction;
+        level_a = compress(rows[0], rows[1], rows[2]);
+        level_b = compress(rows[3], rows[4], rows[5]);
+        level_c = compress(level_a[0], level_a[1], level_b[0]);
+        level_d = compress(level_c[0], level_c[1], level_b[1]);
+        low_total[k] <= {1'b0, level_d[0][13:0]} + {1'b0, level_d[1][13:0]};
+        partial_sum[k] <= level_d[0][25:14];
+        partial_carry[k] <= level_d[1][25:14];
+      end
+    end
+
+    // Stage 4: rest of the carry-propagate add, shift and saturate. The total already holds half
+    // a step, so the quotient is rounded half up, and a tie (no bits left below the shift) is made
+    // even by clearing bit 0.
+    for (genvar k = 0; k < 8; k++) begin : g_channel
+      logic [25:0] total;
+      logic [7:0]  quotient;
+      logic        tie;
+      logic        out_of_range;
+
+      assign total = {partial_sum[k] + partial_carry[k] + 12'(low_total[k][14]), low_total[k][13:0]};
+      assign quotient = shift_low(total, shift_limited);
+      assign tie = tie_enable && ((total[24:0] & below_mask) == 25'd0);
+      assign out_of_range = |((total ^ {26{total[25]}}) & above_mask);
+      assign result[path][k] = out_of_range ? {total[25], {7{!total[25]}}} : {quotient[7:1], quotient[0] && !tie};
     end
   end
 
   // BEAT ASSEMBLY AND FIFO
-  // A paired cell keeps its whole beat in path 1 and enters the FIFO one cycle after the first
-  // cell, so every entry has a single write source
-  logic [6:0][63:0]                assembly;        // path 0 groups 0 to 2, path 1 groups 0 to 3
-  logic [255:0]                    first_beat;
-  logic                            push;
-  logic                            push_paired;
-  logic                            push_second;
   logic [FIFO_DEPTH-1:0][255:0]    fifo_data;
   logic [POINTER_W-1:0]            fifo_head;
   logic [POINTER_W-1:0]            fifo_tail;
   logic [COUNT_W-1:0]              fifo_count;
+  logic                            write_group;
+  logic                            push;
+  logic                            push_second;
 
   function automatic logic [POINTER_W-1:0] advance(input logic [POINTER_W-1:0] pointer);
     return (pointer == POINTER_W'(FIFO_DEPTH - 1)) ? '0 : pointer + POINTER_W'(1);
   endfunction
 
-  assign push = tag_valid[7] && (tag_group[7] == 2'd3);
-  assign push_paired = push && tag_paired[7];
+  assign write_group = tag_valid[WRITE_STAGE];
+  assign push = write_group && (tag_group[WRITE_STAGE] == 2'd3);
   assign push_any = push || push_second;
 
-  // Groups 0 to 2 of path 0, and all four of path 1, each behind its own clock gate
-  for (genvar g = 0; g < 7; g++) begin : g_assembly
-    localparam int PATH = (g < 3) ? 0 : 1;
-    localparam int GROUP = (g < 3) ? g : g - 3;
+  if (PAIRING) begin : g_paired_fifo
+    // A paired cell keeps its whole beat in path 1 and enters the FIFO one cycle after the first
+    // cell, so every entry has a single write source
+    logic [6:0][63:0] assembly;        // path 0 groups 0 to 2, path 1 groups 0 to 3
+    logic [255:0]     first_beat;
 
-    logic        group_clk;
-    logic [63:0] held;
+    for (genvar g = 0; g < 7; g++) begin : g_assembly
+      localparam int PATH = (g < 3) ? 0 : 1;
+      localparam int GROUP = (g < 3) ? g : g - 3;
 
-    bgu_icg u_icg (
-      .clk         (clk),
-      .enable      (tag_valid[7] && (tag_group[7] == 2'(GROUP)) && ((PATH == 0) || tag_paired[7])),
-      .test_enable (test_enable),
-      .gated_clk   (group_clk)
-    );
+      logic        group_clk;
+      logic [63:0] held;
 
-    always_ff @(posedge group_clk) begin
-      held <= result[PATH];
+      bgu_icg u_icg (
+        .clk         (clk),
+        .enable      (write_group && (tag_group[WRITE_STAGE] == 2'(GROUP)) && ((PATH == 0) || tag_paired[WRITE_STAGE])),
+        .test_enable (test_enable),
+        .gated_clk   (group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        held <= result[PATH];
+      end
+
+      assign assembly[g] = held;
     end
 
-    assign assembly[g] = held;
-  end
+    assign first_beat = {result[0], assembly[2], assembly[1], assembly[0]};
 
-  assign first_beat = {result[0], assembly[2], assembly[1], assembly[0]};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      push_second <= 1'b0;
-    end else begin
-      push_second <= push_paired;
-    end
-  end
-
-  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
-    logic         entry_clk;
-    logic [255:0] entry;
-
-    bgu_icg u_icg (
-      .clk         (clk),
-      .enable      (push_any && (fifo_tail == POINTER_W'(i))),
-      .test_enable (test_enable),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry <= push_second ? assembly[6:3] : first_beat;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        push_second <= 1'b0;
+      end else begin
+        push_second <= push && tag_paired[WRITE_STAGE];
+      end
     end
 
-    assign fifo_data[i] = entry;
+    for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
+      logic         entry_clk;
+      logic [255:0] entry;
+
+      bgu_icg u_icg (
+        .clk         (clk),
+        .enable      (push_any && (fifo_tail == POINTER_W'(i))),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= push_second ? assembly[6:3] : first_beat;
+      end
+
+      assign fifo_data[i] = entry;
+    end
+  end else begin : g_single_fifo
+    // Each channel group goes straight into its part of the entry at the tail, which the
+    // reservation has kept free
+    assign push_second = 1'b0;
+
+    for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
+      for (genvar g = 0; g < 4; g++) begin : g_group
+        logic        group_clk;
+        logic [63:0] held;
+
+        bgu_icg u_icg (
+          .clk         (clk),
+          .enable      (write_group && (tag_group[WRITE_STAGE] == 2'(g)) && (fifo_tail == POINTER_W'(i))),
+          .test_enable (test_enable),
+          .gated_clk   (group_clk)
+        );
+
+        always_ff @(posedge group_clk) begin
+          held <= result[0];
+        end
+
+        assign fifo_data[i][64*g +: 64] = held;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -513,9 +650,15 @@ module bgu_writeback
     .gated_clk   (beat_clk)
   );
 
+  // The beat is held inverted and leaves through the inverting output of the flip-flop, because
+  // the library's flip-flop has no true output and the port would otherwise need 256 inverters
+  logic [255:0] beat_inverted;
+
   always_ff @(posedge beat_clk) begin
-    bev_data <= out_occupied ? fifo_data[fifo_head] : 256'd0;
+    beat_inverted <= out_occupied ? ~fifo_data[fifo_head] : {256{1'b1}};
   end
+
+  assign bev_data = ~beat_inverted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
