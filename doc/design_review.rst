@@ -4,15 +4,17 @@ Deva-BGU design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Findings 1 to 10 come from the first round.
 Findings 11 to 14 come from a second round on the revised plan, which covered
-the changes to the fetch, the ROB handover, writeback and the status bits. Every
-fix below is part of ``doc/plan.rst`` and ``doc/interface.rst``, and no
-requirement was eased.
+the changes to the fetch, the ROB handover, writeback and the status bits.
+Findings 15 to 17 come from later work that changed the architecture (the first
+placements and routes, and the bench at 8 lanes), worked through in the same
+way. Every fix below is part of ``doc/plan.rst`` and ``doc/interface.rst``, and no
+requirement was eased. Finding 17 is open.
 
 .. list-table::
    :header-rows: 1
    :widths: 4 36 9 31 20
 
-   * - #
+   * - no.
      - failing case
      - severity
      - fix
@@ -77,30 +79,37 @@ requirement was eased.
        0x1000, which AXI4 forbids. A row pitch of 0x1C00 fails on odd rows.
      - medium
      - BASE and PITCH hold address bits 39:11 only.
-     - ``test=config`` (all ones written), 4 KiB check on every burst in every
-       run
+     - ``test=tags`` (BASE and PITCH written with all ones), 4 KiB check on
+       every burst in every run
    * - 8
      - Two chunk buffers side by side at the east edge: the east one's pins face
        the west one's M1 to M4 obstruction and cannot be reached.
      - medium
-     - Stack both, R0, against the east edge, pins west.
-     - ``scripts/check_floorplan.py``, first global route record in ``runs/``
+     - Stack both against the core edge with pins toward the sorter. Since
+       finding 15 they stand MY against the west edge, pins east.
+     - ``scripts/check_floorplan.py``, trial detailed route of the macro nets
+       (``scripts/macro_pin_access.py``)
    * - 9
      - The ROB channel holds about 8,000 cells and the hold buffers of 552
        macro inputs in 168 x 12 um: 50%, and 74% after the macro halos, above
        the placer's 60%.
      - medium
      - Channel of about 15 um, centre strip of about 20 um, writeback scale and
-       round stages at the channel's open ends. Both densities recomputed from
-       the first synthesis.
-     - ``scripts/utilization.py`` at first placement, record in ``runs/``
+       round stages at the channel's open ends. Since finding 15 each ROB pair
+       has its own 15-um channel, and the later writeback stages go west of the
+       ROB.
+     - ``scripts/utilization.py`` on every placement (51% in the turned
+       floorplan's channel, detailed placement record in ``runs/``)
    * - 10
      - At 4 lanes the first half-row waits a cycle for the second, so the ROB
        write lands in cycle 8 of 8 and no reserve is left.
      - low
      - Stated in the plan. LANES = 4 is taken only after a trial placement shows the
-       lane-to-ROB transport in one stage.
-     - RTL latency assertion in ``bgu_rob``
+       lane-to-ROB transport in one stage. The trial placement of the upright
+       floorplan at 4 lanes came within 2.4 ps of setup with one stage, and
+       LANES is 4 (finding 16).
+     - RTL latency assertions in ``bgu_rob``, upright floorplan record in
+       ``runs/``, routed timing at sign-off
    * - 11
      - After a cold start the first tile has 4 entries and beats arrive one a
        cycle: once beats 0 to 15 are written the tile starts, its four group-0
@@ -137,6 +146,44 @@ requirement was eased.
        and with one beat waiting and one in the output register a chunk takes
        152 cycles (4.75 per entry).
      - medium
-     - An output beat FIFO of 8 beats, enough for a run of 32 empty cells at
-       the gather's rate, counted in the cell estimate and the floorplan.
+     - An output beat FIFO that lets the reads run ahead of the zero beats,
+       planned at 8 beats for 8 lanes. The RTL has 12 at 8 lanes and 3 at
+       LANES = 4, where the gather leaves writeback twice its reads.
      - ``test=grouped_empty``
+   * - 15
+     - The plan's turned ROB (R90, R270) and bank (R270) macros: the pin edge lies
+       along the M4 tracks, so the only way in is a via to M5 on the 24 x 24 nm
+       pin, whose M4 enclosure is larger than the pin. The trial detailed route
+       finds no access point for bank and ROB pins (DRT-0073), with the pins on
+       M5 tracks and with via-in-pin access alike.
+     - high
+     - Every macro upright, and the block laid out as a pipeline along its long
+       axis: chunk buffers, sorter and registers at the west end, the banks in
+       two columns, the lane bands, and the ROB spanning the core height at the
+       east end, each pair facing across its own channel.
+     - trial detailed route of the macro nets (upright floorplan record in
+       ``runs/``, 1,896 of 1,896 pins reached), ``scripts/macro_pin_access.py``,
+       ``scripts/check_floorplan.py`` (orientation)
+   * - 16
+     - At 8 lanes writeback spends 4 cycles per occupied cell and the gather 4
+       per entry. A chunk of 64 one-slot cells needs 256 cycles of writeback,
+       one single-port ROB macro per slot, while the next 48-entry chunk gathers
+       in 192, so the gather waits for the ROB buffer (``test=sparse`` at 8 lanes,
+       4.003 cycles per entry against 4).
+     - medium
+     - LANES = 4, which also comes nearest the planned cell count. The gather
+       then takes 8 cycles per entry against writeback's 4 per occupied cell,
+       and writeback drops the paired-cell reads and second arithmetic path that
+       only 8 lanes need.
+     - ``test=sparse`` (8.0 cycles per entry at LANES = 4), with
+       ``test=workload``, ``test=uneven``, ``test=one_per_cell`` and
+       ``test=grouped_empty``
+   * - 17
+     - At LANES = 4 the synthesized cells and the macros give, at the
+       specification's 53% and 4:1, a core 82.6 um tall, lower than the 84-um
+       ROB macro that spans the upright floorplan's height.
+     - medium
+     - None yet. The trial core is held at 336.96 x 84.24 um (51%). Counted with
+       the scan flops the same rule gives 84.3 um. The outline is set at RTL
+       freeze.
+     - open until RTL freeze

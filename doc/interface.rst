@@ -3,11 +3,11 @@ Deva-BGU interface
 
 Deva-BGU maps camera feature maps onto the bird's-eye-view (BEV) grid. It takes
 a stream of 64-bit gather entries, reads the feature tiles that the entries name
-over an AXI4 read port, computes bilinear taps in eight gather lanes and sends one
-256-bit beat of INT8 results per grid cell to the BEV network accelerator. This
-note gives what is seen at the ports and registers, fully enough to verify the
-block from. The arithmetic is given once, in `Arithmetic`_, and the Python model
-in ``model/`` follows it bit for bit.
+over an AXI4 read port, computes bilinear taps in four gather lanes (LANES = 4)
+and sends one 256-bit beat of INT8 results per grid cell to the BEV network
+accelerator. This note gives what is seen at the ports and registers, fully
+enough to verify the block from. The arithmetic is given once, in
+`Arithmetic`_, and the Python model in ``model/`` follows it bit for bit.
 
 All times are in cycles of the clock that the interface runs on. Bit ranges are
 inclusive and little-endian.
@@ -348,15 +348,22 @@ The port runs on ``reg_clk`` with a four-phase handshake:
 4. The next request may start in the cycle after ``reg_ack`` is seen low.
 
 An access to a register in the ``reg_clk`` domain (``ID``, ``CORE``) is
-acknowledged within 2 cycles. An access to any other register crosses to the
-core and takes about 4 ``reg_clk`` cycles when the core is running.
+acknowledged at any time, also during a core reset. ``reg_ack`` is high at the
+latest on the third ``reg_clk`` edge that samples ``reg_req`` high, counting the
+first such edge as one. A request raised within 4 ``reg_clk`` cycles of the rise
+of ``reg_rst_n`` may take up to 4 cycles more, because the front end leaves
+reset two to three cycles after the pin. An access to any other register
+crosses to the core and takes about 4 ``reg_clk`` cycles when the core is
+running.
 
 Register map
 ~~~~~~~~~~~~
 
 Addresses are word addresses on ``reg_addr``. A read of an unmapped address
-returns zero and a write to one has no effect; both are acknowledged. Reserved
-bits read as zero and ignore writes.
+returns zero and a write to one has no effect; both are acknowledged. A write to
+a read-only register (``ID``, ``CORE``) is acknowledged and has no effect.
+Reserved bits read as zero and ignore writes. ``ID`` reads 0x4247_0104 at
+LANES = 4.
 
 .. list-table::
    :header-rows: 1
@@ -511,14 +518,16 @@ Neither reset touches the other domain's state, and no port takes a transfer
 while the logic behind it is in reset.
 
 ``rst_n`` alone resets the core: chunks, tiles, gather, reorder buffers, output,
-configuration registers, STATUS and counters. While it is low, and until the
-core has left reset, ``entry_tready``, ``mem_arvalid``, ``mem_rready`` and
-``bev_valid`` are low. ``rst_n`` must be asserted together with the reset of the
-entry source and of the read port on the same clock, which abandon their
-outstanding transfers: after the reset the block expects no data from bursts
-issued before it, and takes the next entry as the first of a new chunk. The
-output sink should be reset with it, since a chunk cut by the reset is not
-completed.
+configuration registers, STATUS and counters. A pulse of any width resets the
+core completely, even one that spans no ``clk`` edge. ``entry_tready``,
+``mem_arvalid``, ``mem_rready`` and ``bev_valid`` are low from the first ``clk``
+edge after the fall of ``rst_n``, also when it has risen again before that edge,
+and stay low until the core has left reset. ``rst_n`` must be asserted
+together with the reset of the entry source and of the read port on the same
+clock, which abandon their outstanding transfers: after the reset the block
+expects no data from bursts issued before it, and takes the next entry as the
+first of a new chunk. The output sink should be reset with it, since a chunk cut
+by the reset is not completed.
 
 During a core reset the register port answers ``ID`` and ``CORE`` as usual. An
 access to any other register waits without ``reg_ack`` until the core has left
@@ -527,21 +536,27 @@ internal reset until the register front end has seen it, so an access that the
 core had already carried out before the reset is not carried out again. The
 access in flight is therefore carried out exactly once, either before or after
 the reset, and a read returns the value at that moment. CORE_RESET reads 1 from
-the assertion of ``rst_n`` until the core can take accesses.
+the assertion of ``rst_n`` until the core can take accesses, so a read of
+``CORE`` first sampled after the fall of a short pulse reads 1.
 
 ``reg_rst_n`` alone resets the register front end. ``reg_ack`` and
 ``reg_rdata`` are zero while it is low, and the requester must be reset with it.
 An access in flight is abandoned: a write that the core had already taken stays
 done, and one that it had not taken is not done. The core keeps running; its
 configuration, counters and traffic are not disturbed. The first request after
-the reset is taken normally, whatever the state of the abandoned one.
+the reset is taken normally, whatever the state of the abandoned one. Because
+the front end learns the core's state again through a synchronizer,
+CORE_RESET may read 1 for up to 3 ``reg_clk`` cycles after the front end has
+left reset, and an access to a core register waits for that.
 
 Throughput and latency
 ----------------------
 
-At LANES = 8 the block gathers one entry every 4 cycles (32 / LANES) in steady
-state when, in every chunk, tiles average at least 16 entries, the read port
-returns data within 64 cycles of the request without gaps, and ``bev_ready`` is
-high. ``doc/plan.rst`` gives the exact conditions and the workloads that measure
-them. Results never depend on timing: any mix of gaps, stalls and backpressure
-gives the same beats.
+At LANES = 4 the block gathers one entry every 8 cycles (32 / LANES) in steady
+state when tiles average at least 8 entries over every two neighbouring tiles,
+each read burst with its latency and ``mem_rvalid`` gaps takes no more than the
+gather of two tiles (192 cycles of latency and gaps at 16 entries a tile), no
+chunk has more than 16 tags, and ``bev_ready`` is high. ``doc/plan.rst`` gives
+the conditions, including the writeback's, and how cycles per entry is measured
+on the bench. Results never depend on timing: any mix of gaps, stalls and
+backpressure gives the same beats.

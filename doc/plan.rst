@@ -3,9 +3,10 @@ Deva-BGU design plan
 
 Deva-BGU gathers camera feature maps onto the bird's-eye-view grid. It is one
 flat ASAP7 hard macro, ``bgu``, clocked at 1,066 MHz (0.938 ns) and signed off
-at SS (0.63 V, 100 C) with 5% OCV. It holds about 50,000 placed cells and ten
-SRAM macros. What is seen at the ports and registers is specified in
-``doc/interface.rst``.
+at SS (0.63 V, 100 C) with 5% OCV. It has four gather lanes (LANES = 4) and ten
+SRAM macros, and we expect about 60,000 placed cells against the specification's
+estimate of 50,000 (see `Sizing`_). What is seen at the ports and registers is
+specified in ``doc/interface.rst``.
 
 Design
 ------
@@ -43,11 +44,13 @@ beat per cell.
    * - gather
      - ``bgu_gather``
      - walks the sealed buffer bucket by bucket, then the spill list, issuing
-       channel group 0 of every entry in a bucket, then groups 1, 2 and 3
+       channel group 0 of every entry in a bucket, then groups 1, 2 and 3, with
+       8 / LANES passes (halves) per entry and group on consecutive cycles
    * - lanes
      - ``bgu_lane`` x LANES
-     - lane c takes byte c of each bank word (channel 8 cg + c), four INT8 x
-       Q0.8 products, exact sum, round half to even by 4 bits
+     - in half h lane c takes byte LANES h + c of each bank word (channel
+       8 cg + 4 h + c at LANES = 4), four INT8 x Q0.8 products, exact sum,
+       round half to even by 4 bits
    * - reorder buffer
      - ``bgu_rob``
      - buffers A and B, each one macro per camera slot, row {cell, cg}, with
@@ -55,7 +58,7 @@ beat per cell.
    * - writeback
      - ``bgu_writeback``
      - reads occupied cells only, 4 rows a cell from both slots at once, then
-       slot sum, scale, round and saturate into an 8-beat output FIFO that feeds
+       slot sum, scale, round and saturate into a 3-beat output FIFO that feeds
        ``bev_*``
    * - registers
      - ``bgu_regs``
@@ -68,6 +71,10 @@ beat per cell.
 Chunk k, counted from reset, uses chunk buffer k mod 2 and ROB buffer k mod 2.
 Every chunk, even one with no legal entry, passes through gather, ROB and
 writeback in order, so the output order needs no tracking.
+
+The RTL still holds the 8-lane form of the writeback (paired reads of two
+one-slot cells, a second arithmetic path and a 12-beat FIFO), selected by
+LANES = 8 and unused at LANES = 4.
 
 Pipeline and latency
 --------------------
@@ -84,10 +91,10 @@ a fixed length.
      - placement
    * - 0
      - pass issued: bank address registers drive the four bank macros
-     - centre strip, above the banks
+     - beside the bank columns
    * - 1
      - bank read, fan-out to every lane, tap and weight registers
-     - lane bands
+     - lane bands, west end
    * - 2
      - multiply, partial products reduced to two rows
      - lane bands
@@ -99,45 +106,46 @@ a fixed length.
      - lane bands
    * - 5
      - round half to even by 4, lane write register
-     - lane bands
+     - lane bands, east end
    * - 6
      - transport to the ROB write register
-     - ROB channel
+     - ROB channels
    * - 7
      - ROB macro write
      - ROB macros
 
-The latency constant is 7: a pass with ``pass_valid`` in cycle N writes the ROB
-macro in cycle N + 7, and an RTL assertion in ``bgu_rob`` holds every write to
-it. The specification allows 8 cycles from bank read to ROB write with the
-registered read counted, that is a write no later than N + 8. At 8 lanes the
-spare cycle is kept for a second transport stage, should placement need one. At
-LANES = 4 a ROB row is written once both halves are held, so the first half's
-write lands in cycle N + 8 and uses the spare cycle. LANES = 4 is therefore taken
-only after a trial placement shows the lane-to-ROB transport in one stage.
+The latency constant is 7 (``WRITE_STAGE`` in ``bgu_rob``). A pass with
+``pass_valid`` in cycle N writes the ROB macro in cycle N + 7. The macro has no
+write mask, so at LANES = 4 the first half of a row waits one cycle for the
+second and is written with it, 8 cycles after its own issue. The specification
+allows 8 cycles from bank read to ROB write with the registered read counted,
+that is a write no later than N + 8, so LANES = 4 uses the cycle that 8 lanes
+kept spare and leaves no room for a second transport stage. Two assertions in
+``bgu_rob`` hold the full-row write to N + 7 and the held half to N + 8. The
+trial placement of the upright floorplan at 4 lanes came within 2.4 ps of setup
+(WNS -2.4 ps) with the transport in one stage (runs record of the upright
+floorplan). Routed timing has yet to confirm it.
 
 Throughput
 ----------
 
 Each entry takes 32 / LANES passes (four channel groups, 8 / LANES passes each),
-so the gather runs at one entry every 4 cycles at 8 lanes. A chunk swap costs the
-gather nothing, because every pass carries its ROB buffer bit and the sorter's
-two chunk buffers let the next chunk be sealed while the current one is
-gathered. The rate is the gather's own as long as the fetch, the ROB handover and
-the writeback keep up with it.
-
-The figures below are at 8 lanes. They were worked through a cycle count of the
-fetch and gather schedule as described here, so the register stages of the RTL
-can move each bound by a cycle or two, and the bench runs in the table measure
-them. At LANES = 4 the gather takes twice as long per entry, and every condition
-holds with room to spare.
+so at LANES = 4 the gather runs at one entry every 8 cycles. A chunk swap costs
+the gather nothing, because every pass carries its ROB buffer bit and the
+sorter's two chunk buffers let the next chunk be sealed while the current one is
+gathered. The rate is the gather's own as long as the fetch, the ROB handover
+and the writeback keep up with it. Each of them was first worked at 8 lanes,
+where it only just kept up. At 4 lanes the gather takes twice as long, so the
+conditions below are loose. They come from a cycle count of the schedule, so the
+register stages of the RTL can move each bound by a cycle or two, and the bench
+runs in `Measurement`_ measure the rate.
 
 Fetch and gather
 ~~~~~~~~~~~~~~~~
 
-A tile of k entries takes 4k cycles to gather and 64 beats to fill, and the read
-port carries one beat a cycle. Fill and gather therefore balance at 16 entries a
-tile, and at that size the gather runs directly behind the fill.
+A tile of k entries takes 8 k cycles to gather and 64 beats to fill, and the read
+port carries one beat a cycle. Fill and gather therefore balance at 8 entries a
+tile.
 
 * Two tile slots per bank are filled and freed one channel group at a time.
   Group g of a slot is freed once its tile has issued its last group-g pass, and
@@ -150,114 +158,118 @@ tile, and at that size the gather runs directly behind the fill.
 * The fetch keeps up to two bursts outstanding and requests tile n + 1 when tile
   n - 1 starts, looking across the chunk boundary.
 
-Two bursts in flight must cover the gather of two tiles, 8 k cycles. A burst
-takes L + 64 cycles, with L the cycles from the address handshake to the first
-beat, so 16-entry tiles allow L of up to 64 cycles.
+Two bursts in flight must cover the gather of two tiles, 16 k cycles. A burst
+takes L + 64 cycles plus any cycles without ``mem_rvalid``, with L the cycles
+from the address handshake to the first beat. Tiles of 16 entries therefore allow
+up to 192 cycles of latency and gaps a burst, and tiles of 8 entries allow L of
+up to 64 cycles with no gaps.
 
 Conditions
 ~~~~~~~~~~
 
-The rate of one entry every 4 cycles holds when all of these are met:
+At LANES = 4 the rate of one entry every 8 cycles holds when all of these are met:
 
-* Tiles average at least 16 entries over every two neighbouring tiles in gather
+* Tiles average at least 8 entries over every two neighbouring tiles in gather
   order, across chunk boundaries too. An average over the chunk is not enough,
-  because two short tiles in a row use up the two tile slots' look-ahead (tiles
-  of 4, 4 and 40 entries give 4.5 cycles per entry at L = 40).
-* The first read beat arrives within L = 64 cycles of the address handshake. A
-  tile of k < 4 entries takes 4 (4 - k) cycles off that bound (52 cycles for
-  tiles alternating 31 and 1).
-* ``mem_rvalid`` has no gaps while ``mem_rready`` is high. At 16 entries a tile
-  the read port is busy in every cycle, so each gap cycle delays the gather by one
-  cycle for good. Tiles averaging k > 16 entries absorb 4 k - 64 gap cycles a
-  tile, as long as a burst, latency and gaps included, still takes no more than
-  8 k cycles.
+  because two short tiles in a row use up the look-ahead of the two tile slots.
+* Every burst, latency and gaps included, takes no more than 16 k cycles, with k
+  the average entries of the two tiles in flight.
 * No chunk has more than 16 tags. Each spill entry is fetched and gathered on its
   own with no read-ahead, at a cost of about L + 64 cycles.
 * The entry source keeps ``entry_tvalid`` high while ``entry_tready`` is high.
-  A chunk buffer frees when the gather finishes the chunk before, and the sorter
-  takes one entry a cycle, so the next chunk is sealed early enough for the fetch
-  to look across the boundary (worked for chunks of 32 to 128 entries in 16-entry
-  tiles).
+  This was worked at 8 lanes, and at 4 lanes the sorter takes entries eight times
+  as fast as the gather uses them.
 * Writeback keeps up with the gather, as set out below, and ``bev_ready`` is high.
 
-ROB handover
-~~~~~~~~~~~~
+ROB handover and writeback
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Writeback reads 4 rows per occupied cell, so it costs at most as much as the
-gather, whose chunk has at least one entry per occupied cell. With one entry per
-cell the two are equal and the handover must cost nothing. Writeback therefore
-releases a buffer (``rob_free``) before its last read: the gather's first pass
-into the buffer may issue so that its first write, 7 cycles later, lands in the
-cycle after writeback's last read of that buffer. Writeback releases early only
-once the output FIFO has room reserved for every beat of the buffer still to be
-sent, so that ``bev_ready`` can no longer delay the remaining reads. Writeback
-keeps its own copy of the buffer's valid bits, taken when it starts the buffer,
-and the valid bits are cleared on release, before the gather's first write can
-reach them.
-
-Without the early release, 64-entry chunks with one entry per cell and four
-16-entry tiles need 519 cycles for two chunks (4.05 cycles per entry, 32.4 against
-32 at 8 lanes).
-
-Empty cells and the output FIFO
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-An empty cell gets its zero beat without a read, and the reads run ahead into an
-output beat FIFO of 8 beats. A run of r empty cells is sent in r cycles, while
-the reads go on at one beat every 4 cycles, so the FIFO must hold r / 4 beats.
-Eight beats cover runs of up to 32 cells. A run is counted across a chunk
-boundary (the last cells of one chunk and the first of the next).
-
-For every chunk of E entries and O occupied cells, with r its longest run of
-empty cells, writeback keeps up when
+Writeback reads 4 rows per occupied cell and sends one beat a cycle. An empty
+cell gets its zero beat without a read, while the reads run ahead into the
+output beat FIFO. A chunk with O occupied cells is therefore read and sent within
+about 4 O + (64 - O) cycles. Its ROB buffer must be free again by the time the
+gather has finished the next chunk, whose E legal entries take 8 E cycles, so for
+every two neighbouring chunks
 
 .. code-block:: text
 
-   4 O + max(0, r - 32) <= 4 E
+   3 O + 64 <= 8 E
 
-A chunk must also have at least 16 entries, since its 64 beats take 64 cycles on
-``bev_*``. The case that sets the depth is 32 entries in two 16-entry tiles
-filling cells 0 to 31 of one slot. Without the FIFO that chunk takes 152 cycles
-(4.75 per entry) with one beat waiting and one in the output register.
+Any next chunk of at least 32 entries meets this, whatever the chunk before it.
+Two chunks of the same size with one entry per cell meet it from 13 entries on.
+
+Writeback releases a buffer (``rob_free``) before its last read. The gather's
+first pass into the buffer may issue so that its first write, 7 cycles later,
+lands in the cycle after writeback's last read of that buffer. Writeback releases
+early only once the output FIFO has room reserved for every beat of the buffer
+still to be sent, so that ``bev_ready`` can no longer delay the remaining reads.
+Writeback keeps its own copy of the buffer's valid bits, taken when it starts the
+buffer, and the valid bits are cleared on release, before the gather's first
+write can reach them.
+
+At LANES = 4 the FIFO holds 3 beats. A beat is popped in the ninth cycle after
+its first read, so three beats in hand keep one cell read every four cycles.
 
 ``bev_ready`` stalls first fill the FIFO, then hold the ROB buffer that is being
 written back. The gather goes on into the other buffer, so a stall delays the
 gather only once that buffer is finished, and longer stalls cost their length.
 Results never depend on stalls.
 
+What limits 8 lanes
+~~~~~~~~~~~~~~~~~~~
+
+At 8 lanes the gather spends 4 cycles per entry, the same as writeback spends per
+occupied cell, so the condition above becomes 4 O <= 4 E. Two one-slot cells
+share their read cycles only when they fall in opposite slots, so a chunk with
+more occupied cells than the next chunk has entries holds up the gather. In the
+bench's sparse run a chunk of 64 one-slot cells needs 256 cycles of writeback
+while the next 48-entry chunk gathers in 192, and the run measured 4.003 cycles
+per entry against 4, while the other four throughput runs reached 4.0. This
+miss, together with the cell count in `Sizing`_, is why LANES is 4.
+
 Measurement
 ~~~~~~~~~~~
 
+The bench measures ``cycles_per_entry`` from the acceptance of the first entry
+of chunk 2 to the acceptance of the first entry of the run's last chunk, over the
+entries of chunk 2 up to the chunk before the last (chunks counted from 0 in the
+run). Chunks 0 and 1 are left out, so that the figure covers the full pipe. ``test=workload``
+prints it as ``FIGURE cycles_per_entry`` with ``FIGURE lanes``, and the goal is
+cycles_per_entry x lanes <= 32. The other four runs below check the same rate
+against 32 / LANES and fail above it.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 20 60 20
 
    * - bench run
-     - workload and check
+     - workload
+     - cycles per entry, LANES = 4
    * - ``test=workload``
-     - at least 8 chunks of 128 entries, 8 tiles of 16 entries a chunk, read
-       latency 40 cycles, ``bev_ready`` high. Prints ``FIGURE cycles_per_entry``
-       (cycles from the issue of the first entry of chunk 2 to that of the last
-       chunk, over the entries in between) and ``FIGURE lanes``. The goal is
-       cycles_per_entry x lanes <= 32
+     - 10 chunks of 128 entries, 8 tiles of 16 entries a chunk, every {cell,
+       slot} once, read latency 40 cycles, no gaps, ``bev_ready`` high
+     - 8.0000
    * - ``test=uneven``
-     - tiles alternating 28 and 4 entries. Rate against 32 / LANES
+     - 12 chunks, tiles alternating 28 and 4 entries
+     - 8.0000
    * - ``test=sparse``
-     - chunks of 48 and 64 entries. Rate against 32 / LANES
+     - 21 chunks alternating 48 and 64 entries in 16-entry tiles, one entry
+       per cell
+     - 8.0000 (4.003 at 8 lanes)
    * - ``test=one_per_cell``
-     - 64-entry chunks, one entry per cell, four 16-entry tiles. Rate against
-       32 / LANES
+     - 16 chunks of 64 entries, four 16-entry tiles, one entry per cell
+     - 8.0000
    * - ``test=grouped_empty``
-     - 32-entry chunks in two 16-entry tiles filling cells 0 to 31 of one slot.
-       Rate against 32 / LANES
-   * - ``test=stall``
-     - ``bev_ready`` held low for 1,000 cycles in mid-traffic. Bit-exact
-   * - ``test=coldstart``
-     - first tile of 4 entries after reset, then a 16-entry tile with one cycle
-       without ``mem_rvalid`` during group 1. Bit-exact
+     - 20 chunks of 32 entries in two 16-entry tiles filling cells 0 to 31 of
+       one slot
+     - 8.0000
 
-Every run checks every beat and counter bit-exact against the behaviour of
-``model/bgu_model.py``.
+The other seven runs (``random``, ``stall``, ``tags``, ``coldstart``,
+``core_reset``, ``reg_reset``, ``config``) check function under read latency up
+to 64 cycles with ``mem_rvalid`` gaps, ``bev_ready`` held low for 1,000 cycles,
+spill and illegal entries, cold starts, each reset alone and the register rules.
+Every run checks every beat and counter bit-exact against the bench's own model
+of the interface's arithmetic, which ``model/bgu_model.py`` also follows.
 
 Configuration and idle
 ----------------------
@@ -267,48 +279,76 @@ writeback directly and must not change under accepted work. STATUS.IDLE is the
 registered AND of the units' idle levels, each 1 only when that unit holds
 nothing: no entry in a chunk buffer, no burst outstanding and no tile data held,
 no pass in flight, both ROB buffers empty and no beat waiting in writeback, the
-output FIFO or the output register. A configuration write is carried out only while RUNNING is 0 and
-IDLE is 1, and otherwise sets CFG_ERR. A status that reads idle while a sealed
-chunk waits for ``bev_ready`` would let a driver change the bases under tiles not
-yet fetched, which this rule excludes. ``bgu_regs`` holds every configuration
-output stable while IDLE is 0.
+output FIFO or the output register. A configuration write is carried out only
+while RUNNING is 0 and IDLE is 1, and otherwise sets CFG_ERR. A status that reads
+idle while a sealed chunk waits for ``bev_ready`` would let a driver change the
+bases under tiles not yet fetched, which this rule excludes. ``bgu_regs`` holds
+every configuration output stable while IDLE is 0.
 
 Sizing
 ------
 
-LANES in ``rtl/bgu_pkg.sv`` sets the size. We plan 8 lanes and estimate the cells
-as below. The first synthesis counts them, and LANES is then set to come nearest
-to 50,000.
+LANES in ``rtl/bgu_pkg.sv`` sets the size. A channel group of 8 channels must
+split into whole passes, so within the specification's 4 to 8 lanes only 4 and 8
+are possible. Before synthesis we estimated about 45,000 synthesized cells at 8
+lanes, and 5,000 more for scan, the clock tree and repair. The synthesized counts
+(Yosys at the slow corner, before scan, from ``flow/unit_cells.py``) are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20
+   :widths: 40 30 30
 
    * - unit
-     - cells (estimate)
+     - 8 lanes, first synthesis
+     - LANES = 4, current RTL
    * - sorter
-     - 9,000
-   * - fetch
-     - 4,000
-   * - gather issue
-     - 2,000
-   * - lanes (8)
-     - 20,000
-   * - ROB
-     - 2,000
+     - 17,125
+     - 17,107
    * - writeback
-     - 6,000
-   * - output FIFO (8 x 256 bits, read mux)
-     - 3,300
+     - 22,050
+     - 13,961
+   * - lanes
+     - 21,216 (8 x 2,652)
+     - 10,328 (4 x 2,582)
    * - registers
-     - 3,000
-   * - clock tree, scan, repair
-     - 5,000
-   * - total
-     - 54,300
+     - 4,469
+     - 4,460
+   * - fetch
+     - 4,031
+     - 3,707
+   * - ROB
+     - 2,871
+     - 3,140
+   * - gather
+     - 1,203
+     - 1,222
+   * - top level, synchronizers, wrappers
+     - 98
+     - 98
+   * - total cells
+     - 73,063
+     - 54,023
+   * - cell area (um2)
+     - 9,341
+     - 6,986
+
+The sorter is twice its estimate, mostly the two sets of 128 next links in flops
+and their read multiplexers. At 4 lanes with the first writeback the count was
+71,807. The writeback then lost the paired-cell reads and the second arithmetic
+path, which only 8 lanes need, and came down to 13,961 cells.
+
+LANES = 4 comes nearest the specification's 50,000, and 8 lanes also miss the
+rate (see `What limits 8 lanes`_). Scan flops replace the flops one for one, so
+the placed count adds about 4,000 tap cells and the clock tree, hold and repair
+buffers to the 54,023. We therefore expect about 60,000 placed cells. This is an
+estimate until placement and routing count them.
 
 Memories
 --------
+
+Every macro stands upright (R0 or MY), because the router finds no access to the
+kit macros' M4 edge pins when they are turned (DRT-0073, runs record of the
+turned macros). Places are given from the core's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -323,22 +363,24 @@ Memories
      - ``fakeram7_128x64`` (1RW)
      - 2
      - 16.72 x 21.60
-     - R0, pins west, stacked against the east edge with chunk 0 at the south edge
+     - MY, pins east, stacked against the west edge, chunk 0 at the south edge
    * - tile banks
      - ``fakeregfile_128x64`` (1R1W)
      - 4
      - 8.36 x 33.60
-     - R270, pins north, in one row flush with the south edge, centred
-   * - ROB, upper row (A slot 0, A slot 1)
+     - MY, pins east, two columns of two from the south edge at x = 70.00 and
+       90.36 (banks 0 and 1, then 2 and 3), a 12-um channel between them
+   * - ROB slot 0 (A and B)
      - ``fakeram_256x128`` (1RW)
      - 2
      - 16.72 x 84.00
-     - R90, pins south, flush with the north edge
-   * - ROB, lower row (B slot 0, B slot 1)
+     - MY, pins east, flush with the north edge, at x = 240.08 (A) and 288.52 (B)
+   * - ROB slot 1 (A and B)
      - ``fakeram_256x128`` (1RW)
      - 2
      - 16.72 x 84.00
-     - R270, pins north, facing the upper row across the ROB channel
+     - R0, pins west, flush with the north edge, facing slot 0 across a 15-um
+       channel, B flush with the east edge
 
 Together they cover 7,464 um2. The kit's views of all three macros are typical
 only, so every timing and power figure that rests on them is an estimate, and
@@ -379,9 +421,10 @@ holds the core's internal reset (``core_rst_n``) until the register front end ha
 seen the core reset, as the interface's reset rules require.
 
 Clock gates are ``bgu_icg`` instances (``ICGx1_ASAP7_75t_L``, test enable on
-``scan_enable``): one per lane, one per sorter buffer, one for the ROB valid bits,
-one for the configuration registers, one for the writeback beat and one per
-output FIFO entry.
+``scan_enable``), 24 at LANES = 4: one per lane, one per sorter buffer, one for
+the ROB valid bits, one for the configuration registers, and in writeback one per
+valid-bit copy, one for the data pipeline, one for the output beat and one per
+channel group of each FIFO entry.
 
 Scan
 ----
@@ -399,7 +442,7 @@ chain:
      - contents
    * - 0, 1, 2
      - ``clk``
-     - core flops, balanced in length
+     - core flops in three runs from west to east, balanced in length
    * - 3
      - ``reg_clk``
      - register front end
@@ -416,81 +459,105 @@ Outline
 ~~~~~~~
 
 The core is a 4:1 rectangle, long axis east-west, between the NoC spine (south)
-and the BEV accelerator (north). It is set at RTL freeze from a starting
-utilization of 53%:
+and the BEV accelerator (north). The specification sets it at RTL freeze from a
+starting utilization of 53%. ``flow/die_size.tcl`` takes the cell and macro area
+of the synthesized netlist and computes
 
 .. code-block:: text
 
    core area = (cell area + macro area) / 0.53
    H = sqrt(core area / 4),  W = 4 H
 
+It rounds H to a multiple of eight rows (2.16 um, which is also a multiple of the
+0.048-um M4 pitch), so that a macro flush with the north edge has its pins on M4
+tracks. The upright ROB macro is 84 um tall and spans the core, so H is never
+less than 84.24 um. Where the rule gives less, the utilization falls instead.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - quantity
-     - plan estimate
-     - with output FIFO
-     - first synthesis
+     - plan estimate, 8 lanes
+     - first synthesis, 8 lanes
+     - LANES = 4
    * - standard-cell area (um2)
      - 5,000
-     - 5,900
-     - not yet measured
+     - 9,341
+     - 6,986
    * - macro area (um2)
      - 7,464
      - 7,464
      - 7,464
-   * - core area (um2)
-     - 23,517
-     - 25,215
-     - not yet measured
-   * - core W x H (um)
+   * - 4:1 core at 53% (um)
      - 307 x 77
-     - 318 x 79
-     - not yet measured
+     - 356.40 x 89.10
+     - 330.2 x 82.6
+   * - trial core (um)
+     -
+     -
+     - 336.96 x 84.24
+   * - starting utilization
+     - 53%
+     - 53%
+     - 51%
 
-The output FIFO adds about 2,048 scan flops (0.36 um2 each) and its read mux,
-about 900 um2. The outline is taken from the measured column once the first
-synthesis has run. The ROB macro is 84 um long, longer than the core is high, so
-it is turned on its side.
+At LANES = 4 the 53% rule gives a core 82.6 um tall, lower than the ROB macro,
+so the trial core is held at 336.96 x 84.24 um and starts at 51%. Read on the
+netlist after the scan flops are swapped in (``SDFHx1`` is 0.073 um2 larger than
+``DFFHQNx1``, about 620 um2 over 8,518 flops), the same rule gives 84.3 um and
+puts the trial core at 53%. The outline is set at RTL freeze, and until then the
+53% target against the ROB height is an open point.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
+The block is a pipeline along its long axis, from west to east: the chunk
+buffers with the sorter and registers, the banks, the lanes in their bands, and
+the ROB spanning the core height at the east end. ``flow/macro_place.tcl`` finds
+the macros by master and places them as below (not to scale).
+
 ::
 
-   north: bev_* over the ROB block
-   +----------------------------------------------------------------------------+
-   | lanes 0-1    | ROB A slot 0 R90   | ROB A slot 1 R90   |   lanes 6-7        |
-   |              |  ROB channel: write register, read registers, output FIFO   |
-   | registers    | ROB B slot 0 R270  | ROB B slot 1 R270  |                    |
-   | (west end)   |  lanes 2-5, gather issue, fetch registers   |    sorter      |
-   |              |   [bank 0][bank 1][bank 2][bank 3] R270     | [chunk 1]      |
-   |              |                                             | [chunk 0]      |
-   +----------------------------------------------------------------------------+
-   south: entry_* (east), mem_* (centre)                    west: reg_*, clocks, scan
+                                   north: bev_* over the ROB
+   +----------------------------------------------------------------------------------------------+
+   | registers |        |    |    |        |        |        |        |    |   |    |    |   |    |
+   |-----------|        | b1 | b3 |        |        |        |        | A0 | c | A1 | B0 | c | B1 |
+   | chunk 1   | sorter |    |    | lane 0 | lane 1 | lane 2 | lane 3 |    |   |    |    |   |    |
+   |-----------|        |----|----|        |        |        |        |    |   |    |    |   |    |
+   | chunk 0   |        | b0 | b2 |        |        |        |        |    |   |    |    |   |    |
+   +----------------------------------------------------------------------------------------------+
+     south: entry_* (x 17 to 60), mem_* (x 60 to 115)
+     west: reg_*, clocks, resets, scan     b: bank     c: ROB channel
 
-* The ROB block (two rows of two turned macros, 168 um wide, about 49 um high)
-  sits at the north centre, upper row flush with the north edge. Both rows face a
-  15 um channel that holds the shared write register, the read registers, the
-  hold buffers of the macro inputs and the first writeback stages. The scale and
-  round stages and part of the output FIFO go to the channel's open ends.
-* The four banks (134 um in a row) sit flush with the south edge, centred, pins
-  up, so that read data and weights fan out east and west from the centre, at
-  most about 150 um to lanes 0 and 7.
-* The chunk buffers are stacked against the east edge, both R0 with pins west
-  toward the sorter. Side by side, the east one's pins would face the west one's
-  M1 to M4 obstruction.
-* Between the banks (8.4 um) and the ROB block (49 um) the centre strip keeps
-  about 20 um of a 77 um core. The strip and the channel are both near 55% at the
-  estimate and are recomputed from the first synthesis.
+* The chunk buffers stand against the west edge, chunk 0 at the south edge and
+  chunk 1 above it, MY with pins east toward the sorter. The register front end
+  sits above them, near its pins on the west edge.
+* The banks stand in two columns of two from the south edge, MY with pins east.
+  The first column's pins face a 12-um channel and the second's face the lanes,
+  so bank read data and each entry's weights fan out east to every lane, at most
+  about 130 um to lane 3's tap registers.
+* The ROB stands at the east end, flush with the north edge, as two pairs (A and
+  B). In each pair slot 0 (MY, pins east) faces slot 1 (R0, pins west) across a
+  15-um channel that holds the pair's write register and the first writeback
+  stages. B slot 1 is flush with the east edge. The ROB spans the core height, so
+  the later writeback stages and the output FIFO go west of it, and ``bev_*``
+  leaves over it.
+* Every macro origin is put on the M4 track grid, so each edge pin sits on an M4
+  track and is reached by an M4 wire leaving the macro. The trial detailed route
+  of the 1,609 nets on the ROB and bank macros reached all 1,896 pins (runs
+  record of the upright floorplan).
 * Every macro sits flush with a core edge or at least 14 um from it, since
   shorter rows get no taps.
-* The turned macros put their M4 pins off the M5 track grid, so the first trial
-  route must show access to every ROB and bank pin before the floorplan is kept.
+
+``scripts/utilization.py`` measures the cell density of the two ROB channels and
+of the lane region on the placed database.
 
 Pin edges
 ~~~~~~~~~
+
+``flow/pins.tcl`` places the pins by interface, on M5 on the south and north
+edges and on M4 on the west edge. Places are from the core's west edge.
 
 .. list-table::
    :header-rows: 1
@@ -500,14 +567,14 @@ Pin edges
      - ports
      - place
    * - south
-     - ``mem_*`` (316 pins)
-     - centre, over the banks
-   * - south
      - ``entry_*`` (67 pins)
-     - east part, near the chunk buffers
+     - x = 16.7 to 60, beside the chunk buffers and the sorter
+   * - south
+     - ``mem_*`` (316 pins)
+     - x = 60 to 115, under the banks
    * - north
      - ``bev_*`` (259 pins)
-     - over the ROB block, routed across the upper row on M5 to M7
+     - x = 240.1 to 337, over the ROB
    * - west
      - ``reg_*``, ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``scan_*``
        (87 pins)
@@ -516,15 +583,19 @@ Pin edges
 Lane bands
 ~~~~~~~~~~
 
-The lanes are placed by script in eight bands of W / 8 (38.4 um at the estimate),
-lane 0 at the west end. Inside its band, each lane's tap and weight registers,
-product registers, sum register and write register are placed in rows from the
-banks (south) toward the ROB (north). At least 98% of those registers must stay
-inside their band after detailed placement and after routing. A project script
-measures this on the placed and routed databases and lists the rest with cause.
-Lanes 2 to 5 share the centre strip with the gather issue and the fetch
-registers. If it overflows, the ROB channel or the bank row moves, and the band
-order stays.
+The lanes are placed by script in LANES bands ordered along the long axis, lane
+0 at the west end, so there are four bands at LANES = 4. The specification's
+eight bands follow the eight lanes that it planned. ``flow/lane_bands.tcl``
+splits the run between the bank columns and the ROB, each with its 2-um halo,
+into equal bands, which at the trial core are 34.3 um wide between x = 100.7
+and 238.1 um. Each lane is fenced into its band, as tall as its area needs at 60%
+density and centred on the core height. After global placement
+``flow/lane_order.tcl`` puts each lane's stages in columns from the tap and
+weight registers (west, nearest the banks) through the product and sum registers
+to the write register (east, nearest the ROB). At least 98% of those registers
+must stay inside their band after detailed placement and after routing.
+``scripts/slice_bands.py`` measures this on the placed and routed databases and
+lists the rest with cause.
 
 Timing budget
 -------------
@@ -553,7 +624,7 @@ it is split over cycles 2 and 3.
      - (910 - 55) / 1.05 - 50 = 764
    * - 1
      - bank clock-to-output about 240 ps (estimate, with the 10% derate), fan-out
-       up to 150 um to every lane
+       up to about 130 um east to every lane
      - (910 - 30 - 18) / 1.05 - 240 = 581 (estimate)
    * - 2
      - partial products, reduction to two rows
@@ -568,7 +639,7 @@ it is split over cycles 2 and 3.
      - round half to even, lane write register
      - 771
    * - 6
-     - up to 150 um to the ROB write register
+     - up to about 180 um from a lane write register to the far ROB channel
      - 771
    * - 7
      - ROB write register to macro pins through about 50 ps of hold buffers,
@@ -617,15 +688,16 @@ Power grid
 VDD and VSS use:
 
 * M1 and M2 rails on every row,
-* M5 vertical and M6 horizontal straps over the whole core, macros included,
-* M7 light straps to carry the stack from M6 to M8,
+* M5 vertical and M6 horizontal straps at a 5.4-um pitch over the whole core,
+  macros included,
+* M7 straps at a 10.8-um pitch to carry the stack from M6 to M8,
 * M8 horizontal and M9 vertical straps, 1.6 um wide, a VDD and a VSS strap every
-  20 um or so, with the M9 straps as the block's supply pins.
+  20 um, with the M9 straps as the block's supply pins.
 
-Signals use M1 to M7 only. The turned ROB and bank macros have vertical M4 supply
-pins, which M6 straps reach through stacked vias. The chunk buffers' horizontal
-M4 pins meet M5. The M6 to M7 and M8 to M9 connections need a cut pitch, and M8
-and M9 need a layer resistance for the flow's own drop analysis.
+Signals use M1 to M7 only. Every macro stands upright, so its horizontal M4
+supply pins meet the M5 straps that cross it. The M6 to M7 and M8 to M9
+connections need a cut pitch, and M8 and M9 need a layer resistance for the
+flow's own drop analysis.
 
 The static IR-drop limit is 3% per rail at 0.63 V, or 18.9 mV on VDD and on VSS
 each. The block's current is an estimate:
@@ -638,8 +710,8 @@ each. The block's current is an estimate:
      - power (mW)
    * - ten SRAM macros at 3 mW (the specification's figure)
      - 30
-   * - clock tree and about 12,000 flops (1.5 fF a flop, every cycle)
-     - 8
+   * - clock tree and about 8,500 flops (1.5 fF a flop, every cycle)
+     - 6
    * - other logic (about 50,000 cells, 1.2 fF, activity 0.1 to 0.2)
      - 3 to 5
    * - leakage at SS, 100 C
@@ -648,10 +720,11 @@ each. The block's current is an estimate:
      - 50
 
 At 0.63 V that is about 80 mA, so the grid may have no more than about
-0.24 ohm from the M9 pins to any cell on each rail. About 15 M9 straps of each
+0.24 ohm from the M9 pins to any cell on each rail. About 17 M9 straps of each
 rail share the current, about 5 mA each. The four ROB macros draw about 19 mA
-within 170 x 49 um, which is where the drop will be largest, and the straps run
-over them at full density. Sign-off measures the drop on the routed database.
+within the 97 x 84 um at the east end, which is where the drop will be largest,
+and the straps run over them at full density. Sign-off measures the drop on the
+routed database.
 
 The block is flat, with one level of sign-off, so flat timing across a hierarchy
 does not apply to it. Its 3% is its own share of the drop, from its M9 pins to its
