@@ -1,0 +1,121 @@
+BGU_ROOT := $(abspath .)
+FLOW_BUILD := $(BGU_ROOT)/build/flow
+VARIANT ?= base
+STAMPS := $(FLOW_BUILD)/stamps/$(VARIANT)
+WORK := $(FLOW_BUILD)/orfs
+RESULTS := $(WORK)/results/asap7/bgu/$(VARIANT)
+LOGS := $(WORK)/logs/asap7/bgu/$(VARIANT)
+REPORTS := $(WORK)/reports/asap7/bgu/$(VARIANT)
+OWN_REPORTS := $(FLOW_BUILD)/reports/$(VARIANT)
+TRIAL := $(OWN_REPORTS)/trial
+
+NUM_CORES := 8
+RTL ?= $(sort $(wildcard rtl/*.sv))
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+ORFS = env BGU_ROOT=$(BGU_ROOT) BGU_VERILOG="$(abspath $(RTL))" $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(BGU_ROOT)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+RUN = $(ORFS) TRIAL=$(TRIAL) OWN_REPORTS=$(OWN_REPORTS) run RUN_SCRIPT=$(BGU_ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
+DRT_ITERATIONS ?= 20
+DRT_SCOPE ?= macros
+STAMP = $(PYTHON) flow/stamp.py
+COMMON = flow/config.mk flow/bgu_flow.sdc constraints/bgu_func.sdc
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+.PHONY: all synth floorplan gplace place grt drt-trial ci-flow checks test-checks clean FORCE
+all: place
+
+# SYNTHESIS
+$(STAMPS)/synth.in: FORCE
+	@$(STAMP) $@ $(RTL) $(COMMON) flow/synth.mk -- "$(DONT_USE)"
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.in
+	mkdir -p $(OWN_REPORTS)
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(PYTHON) flow/unit_cells.py $(REPORTS)/synth_stat.txt | tee $(OWN_REPORTS)/unit_cells.txt
+	touch $@
+
+synth: $(STAMPS)/synth.done
+
+# FLOORPLAN
+# KEEP_NETLIST=1 takes the last synthesized netlist as it is, without looking at the RTL
+$(STAMPS)/floorplan.in: $(if $(KEEP_NETLIST),,$(STAMPS)/synth.done) FORCE
+	@$(STAMP) $@ $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(COMMON) flow/floorplan.mk \
+		flow/die_size.tcl flow/macro_place.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.in
+	$(ORFS) do-floorplan
+	touch $@
+
+floorplan: $(STAMPS)/floorplan.done
+
+# GLOBAL PLACEMENT
+$(STAMPS)/gplace.in: $(STAMPS)/floorplan.done FORCE
+	@$(STAMP) $@ $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(COMMON) flow/place.mk flow/lane_bands.tcl flow/lane_order.tcl flow/scan_stitch.tcl flow/post_gplace.tcl
+
+$(STAMPS)/gplace.done: $(STAMPS)/gplace.in
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+gplace: $(STAMPS)/gplace.done
+
+# PLACEMENT: repair, legalization and timing repair
+$(STAMPS)/place.in: $(STAMPS)/gplace.done FORCE
+	@$(STAMP) $@ $(RESULTS)/3_3_place_gp.odb $(COMMON) flow/place.mk flow/place_repair.tcl flow/report_place.tcl
+
+$(STAMPS)/place.done: $(STAMPS)/place.in
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call RUN,place_repair)
+	$(call RUN,report_place)
+	touch $@
+
+place: $(STAMPS)/place.done
+	$(MAKE) --no-print-directory checks
+
+# TRIAL GLOBAL ROUTE
+$(STAMPS)/grt.in: $(STAMPS)/place.done FORCE
+	@$(STAMP) $@ $(RESULTS)/3_6_place_repair_timing.odb flow/grt_trial.tcl flow/layout_image.py
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.in
+	mkdir -p $(TRIAL)
+	$(call RUN,grt_trial)
+	$(PYTHON) flow/layout_image.py $(TRIAL)/5_1_grt_trial.def $(TRIAL)/layout.png --congestion $(TRIAL)/congestion.rpt
+	touch $@
+
+grt: $(STAMPS)/grt.done
+
+# TRIAL DETAILED ROUTE
+$(STAMPS)/drt.in: $(STAMPS)/grt.done FORCE
+	@$(STAMP) $@ $(RESULTS)/5_1_grt_trial.odb flow/drt_trial.tcl scripts/macro_pin_access.py -- $(DRT_ITERATIONS) $(DRT_SCOPE)
+
+$(STAMPS)/drt.done: $(STAMPS)/drt.in
+	$(call RUN,drt_trial) DRT_ITERATIONS=$(DRT_ITERATIONS) DRT_SCOPE=$(DRT_SCOPE)
+	$(PYTHON) scripts/macro_pin_access.py $(TRIAL)/5_2_route_trial.def $(TRIAL)/macro_pins.txt
+	touch $@
+
+drt-trial: $(STAMPS)/drt.done
+
+# CHECKS
+PLACED_DEF = $(OWN_REPORTS)/3_place.def
+checks:
+	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --config flow/floorplan.mk
+	$(PYTHON) scripts/utilization.py $(PLACED_DEF)
+	$(PYTHON) scripts/slvt_share.py $(PLACED_DEF)
+	$(PYTHON) scripts/slice_bands.py $(PLACED_DEF)
+
+# CI: through global placement, failing on constraint, macro and supply faults
+ci-flow: $(STAMPS)/gplace.done
+	$(call RUN,ci_checks)
+	@! sed -n '/CI-CONSTRAINTS-BEGIN/,/CI-CONSTRAINTS-END/p' $(LOGS)/ci_checks.log | grep -E "(ERROR|WARNING) STA-"
+	$(PYTHON) scripts/check_floorplan.py $(OWN_REPORTS)/3_3_place_gp.def --config flow/floorplan.mk --skip-halos
+	$(PYTHON) scripts/utilization.py $(OWN_REPORTS)/3_3_place_gp.def
+
+test-checks:
+	python3 -m pytest -q tests/test_layout_checks.py
+
+clean:
+	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(WORK)/objects/asap7/bgu/$(VARIANT) $(STAMPS) $(OWN_REPORTS)
+
+FORCE:

@@ -1,0 +1,94 @@
+Runs
+====
+
+Each row is one run of the flow on the full RTL, in order. Timing is at the
+slow corner in ``func`` with 5% OCV, 28 ps setup uncertainty and scan flops and
+clock gates in, with ideal clocks (no tree yet); hold is at the fast corner.
+Figures that rest on the typical-only SRAM models are estimates. A record of
+each run that decided something is beside this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 16 9 9 9 9 8 12
+
+   * - run
+     - netlist and floorplan
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - 1
+     - 8 lanes, first synthesis
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 9,341 (73,063 cells)
+   * - 2
+     - 8 lanes, turned macros, 41 stage fences
+     - skip-IO placement diverged (GPL-0307)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 3
+     - 8 lanes (89,386 cells), turned macros, routability on
+     - detailed placement failed (DPL-0033)
+     - -53.6 at global placement
+     -
+     -
+     - 1.5% tiles (placer's estimate)
+     -
+     -
+   * - 4
+     - as 3, macro halo blockages
+     - global placement diverged (GPL-0305)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 5
+     - as 3, routability off, density 0.55
+     - detailed placement failed (DPL-0033)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 6
+     - as 5, placement improver off
+     - trial detailed route stopped in pin access (DRT-0073)
+     - +4.7 placed, -47.8 at global route
+     - 0.0 placed, -479 at global route
+     - -10.4
+     - 0
+     - not reached
+     - 19,867 (56%)
+   * - 7
+     - 4 lanes (71,807 cells), upright floorplan
+     - trial detailed route of the ROB and bank nets
+     - -2.4 placed, -42.0 at global route
+     - -5.6 placed, -1,361 at global route
+     - -10.2
+     - 0
+     - 0; 1,896 of 1,896 macro pins reached
+     - 17,386 (56%)
+   * - 8
+     - 4 lanes (54,023 cells), upright, core 336.96 x 84.24 um
+     - trial detailed route of the ROB and bank nets
+     - +38.2 placed, +39.1 at global route
+     - 0 placed, 0 at global route
+     - -13.6
+     - 0
+     - 0; 1,896 of 1,896 macro pins reached
+     - 15,120 (53%)
