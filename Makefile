@@ -119,3 +119,5 @@ clean:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(WORK)/objects/asap7/bgu/$(VARIANT) $(STAMPS) $(OWN_REPORTS)
 
 FORCE:
+
+include ci.mk

@@ -81,3 +81,44 @@ all, which is still 24% over the plan. The die was sized from this netlist
 
 Not checked: the netlist was taken while the RTL was still changing, so the
 figures move by a few hundred cells between snapshots.
+
+Later syntheses
+---------------
+
+LANES was then set to 4 in the RTL, and the writeback was reduced twice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - lanes
+     - writeback
+     - sorter
+     - total cells
+     - area (um2)
+   * - first
+     - 20,981 (8)
+     - 22,050
+     - 17,125
+     - 73,063
+     - 9,341
+   * - four lanes
+     - 10,328 (4)
+     - 31,716
+     - 17,135
+     - 71,807
+     - 9,087
+   * - writeback reduced
+     - 10,328 (4)
+     - 13,961
+     - 17,107
+     - 54,023
+     - 6,986
+   * - latest (run 9)
+     - 10,372 (4)
+     - 13,016
+     - 17,107
+     - 53,122
+     - 6,888
+
+The sorter is now the largest unit, at 1.9 times its estimate.

@@ -47,13 +47,20 @@ and bank macros, on the full placement and power grid::
      - 1,896 of 1,896
      - 0 after four iterations
 
+The same trial on the reduced RTL (run 9: 53,122 cells) gave the same result:
+1,896 of 1,896 pins reached and no violation after four iterations (92, 16,
+17, 0).
+
 Costs of the change, to be weighed against the plan:
 
-- with the latest RTL (54,023 cells, 6,986 um2) the 53% rule gives a core
-  82.62 um tall, less than the ROB macro, so the core is held at
-  336.96 x 84.24 um and the starting utilization is 51% rather than 53%;
+- with the reduced RTL (53,122 cells, 6,888 um2) the 53% rule gives a core
+  82.6 um tall, less than the ROB macro, so the core is held at
+  336.96 x 84.24 um and the starting utilization is 50.6% rather than 53%;
 - the ROB spans the core's height at the east end, so the writeback has its
   two channels and the area west of the ROB, and none north or south of it;
-- the bank read data run east to the lanes instead of north.
+- the bank read data run east to the lanes instead of north;
+- global placement leaves the second ROB channel nearly empty: buffer B's
+  write and read logic sits west of the ROB and reaches its pins across the
+  abutted A1 and B0 macros, about 50 um on M5 and up.
 
 Not checked here: a full detailed route of every net.

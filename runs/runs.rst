@@ -92,3 +92,12 @@ each run that decided something is beside this table.
      - 0
      - 0; 1,896 of 1,896 macro pins reached
      - 15,120 (53%)
+   * - 9
+     - 4 lanes (53,122 cells), upright, core 336.96 x 84.24 um, register order in lanes
+     - trial detailed route of the ROB and bank nets
+     - +27.6 placed, -26.8 at global route
+     - 0 placed, -120 at global route
+     - -12.7
+     - 0
+     - 0; 1,896 of 1,896 macro pins reached
+     - 15,016 (53%)

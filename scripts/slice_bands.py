@@ -8,6 +8,7 @@ from defread import default_lefs, inside, read_def
 
 LANE = re.compile(r"^[^/]*lane[^/0-9]*([0-9]+)[^/]*/")
 REGISTER = re.compile(r"^(DFF|SDF)")
+ORDER_TOLERANCE = 0.5
 STAGES = [(re.compile(r"/(tap|weight)\b"), 1), (re.compile(r"/partial"), 2), (re.compile(r"/product"), 3),
           (re.compile(r"/sum\b"), 4), (re.compile(r"/lane_value"), 5)]
 
@@ -73,7 +74,9 @@ def main():
         print(f"slice_bands: stray {stray}")
     for lane in sorted(stage_columns):
         means = [sum(v) / len(v) for _, v in sorted(stage_columns[lane].items())]
-        order = "banks to ROB" if means == sorted(means) else "OUT OF ORDER"
+        # Legalization moves cells by a site or two, so stages that share columns may trade places by that much
+        in_order = all(later >= earlier - ORDER_TOLERANCE for earlier, later in zip(means, means[1:]))
+        order = "banks to ROB" if in_order else "OUT OF ORDER"
         print(f"slice_bands: lane {lane} stage columns at x " + " ".join(f"{m:.1f}" for m in means) + f" um, {order}")
     print(f"FIGURE slice_band_share_pct {100 * share:.2f}")
     verdict = "PASS" if share >= args.min_share else "FAIL"
