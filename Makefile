@@ -14,7 +14,8 @@ RTL ?= $(sort $(wildcard rtl/*.sv))
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-ORFS = env BGU_ROOT=$(BGU_ROOT) BGU_VERILOG="$(abspath $(RTL))" $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS steps run one after another, also when make ci runs the checks side by side
+ORFS = env BGU_ROOT=$(BGU_ROOT) BGU_VERILOG="$(abspath $(RTL))" $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(BGU_ROOT)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 RUN = $(ORFS) TRIAL=$(TRIAL) OWN_REPORTS=$(OWN_REPORTS) run RUN_SCRIPT=$(BGU_ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
 DRT_ITERATIONS ?= 20
