@@ -62,11 +62,15 @@ set_output_delay {*}$reg_clk_outside -min 0 $register_outputs
 
 # West edge: scan chains, idle in this mode
 # Chains 0 to 2 shift on clk and chain 3 on reg_clk, and their ends lie anywhere on the die. The ports carry
-# no data in this mode, so they get no outside budget here. Shift mode times them.
-set_input_delay {*}$clk_outside 0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_output_delay {*}$clk_outside 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_input_delay {*}$reg_clk_outside 0 [get_ports {scan_in[3]}]
-set_output_delay {*}$reg_clk_outside 0 [get_ports {scan_out[3]}]
+# no data in this mode, so they get a tenth of their clock's period outside. Shift mode times them fully.
+set_input_delay {*}$clk_outside -max 94 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_output_delay {*}$clk_outside -max 94 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay {*}$reg_clk_outside -max 500 [get_ports {scan_in[3]}]
+set_input_delay {*}$reg_clk_outside -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$reg_clk_outside -max 500 [get_ports {scan_out[3]}]
+set_output_delay {*}$reg_clk_outside -min 0 [get_ports {scan_out[3]}]
 
 # ASYNCHRONOUS RESETS
 # Both resets are asserted asynchronously and released through a two-flop synchronizer in their own domain.

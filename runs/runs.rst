@@ -101,3 +101,12 @@ each run that decided something is beside this table.
      - 0
      - 0; 1,896 of 1,896 macro pins reached
      - 15,016 (53%)
+   * - 10
+     - as 9, stock clock tree (trial)
+     - clock tree step stopped in hold repair (RSZ-0060)
+     -
+     -
+     - -99 before repair, -39 at the stop
+     -
+     -
+     -

@@ -39,12 +39,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# Scan ports are idle in func, so they carry no budget there.
+# Scan ports are idle in func, so they get a tenth of the clk period outside.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.094]
+output_ns = [0.0, 0.094]
 
 # Shift mode: the tester gets 4 ns of each 10-ns shift cycle on either side.
 [[timing.port]]
