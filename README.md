@@ -81,7 +81,9 @@ The block has been taken through placement, a trial global route and a trial
 route of the macro nets. What is still open, with its figure where there is one:
 
 - The clock tree, hold repair, full routing, GDS, the hand-off views and a whole
-  `signoff run` in both modes have not been run.
+  `signoff run` in both modes have not been run. A first tree with the stock
+  builder stopped in hold repair after 11,431 buffers
+  (`runs/07_clock_tree_trial.rst`); the tree is to be designed as a script.
 - Starting utilization is 50.6% at 4:1 instead of 53%. The 84-um ROB macro
   stands upright, because turned it has no pin access, and 53% at 4:1 would give
   a core 82.6 um tall. The outline is fixed at RTL freeze (signoff/pending).
