@@ -26,7 +26,7 @@ typical-only views and is an estimate.
 |---|---|---|---|
 | throughput, cycles per entry x lanes | at most 32 | 32.0 (8.0 x 4 lanes), every rate run | met on RTL |
 | bench runs on RTL | all pass | 12 of 12 | met |
-| line and branch coverage | 90% each | 100% and 99.4% | met |
+| line and branch coverage | 90% each | 100% (828 of 828) and 99.4% (310 of 312) | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | met |
 | placed setup WNS at SS | -47 ps or better | +27.6 ps (TNS 0) | met |
 | setup WNS at trial global route | none set | -26.8 ps (TNS -120 ps) | open until tree and repair |
@@ -66,6 +66,9 @@ the Debian and PyPI packages; the EDA tools are those of the machine.
 
 ## Use
 
+A clean CI run (`.ci/run` in a fresh clone with an empty HOME) took about 15
+minutes on this machine.
+
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model and script tests, reset X check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
@@ -92,9 +95,13 @@ route of the macro nets. What is still open, with its figure where there is one:
   throughput by 0.003 cycles per entry (doc/plan.rst).
 - At the trial global route the worst path (-26.8 ps) carries SHIFT from the
   configuration registers at the west end to the writeback at the east end.
-- Two mutants survive that no input can reach: bit 7 of bucket 7's count (a
-  chunk holds at most 121 entries there) and the gather's entry count in its
-  spill state, which nothing reads there.
+- Three mutants survive in the CI draw. Two no input can reach: bit 7 of bucket
+  7's count (a chunk holds at most 121 entries there) and the gather's entry
+  count in its spill state, which nothing reads there. The third drops the
+  reset of the ROB's pass pipeline valid bits; we read it as unobservable,
+  because the core's internal reset lasts longer than the 8-cycle pipe and the
+  valid bits it would set are cleared by the same reset, but no test shows
+  that.
 - The scan shift simulation through every chain is not written yet. Chains are
   stitched and traced by `scripts/check_floorplan.py`.
 - Icarus cannot read the RTL's multi-dimensional packed arrays, so the reset X
