@@ -30,10 +30,13 @@ name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
 # PORT DRIVERS AND LOADS
+# Clock ports are driven by a BUFx8, the largest driver allowed at a port.
 [[timing.port]]
 name = ["clk", "reg_clk"]
 driver = "BUFx8_ASAP7_75t_L"
 
+# Other inputs come from a neighbour's BUFx4 port buffer. Outputs see about 4 fF: a port buffer's
+# input and up to 20 um of M4 and M5 beyond the edge.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
