@@ -25,7 +25,7 @@ COMMON = flow/config.mk flow/bgu_flow.sdc constraints/bgu_func.sdc
 
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
-.PHONY: all synth floorplan gplace place grt drt-trial ci-flow checks test-checks clean FORCE
+.PHONY: all synth floorplan gplace place grt drt-trial ci-flow checks scan-shift test-checks clean FORCE
 all: place
 
 # SYNTHESIS
@@ -112,6 +112,10 @@ ci-flow: $(STAMPS)/gplace.done
 	@! sed -n '/CI-CONSTRAINTS-BEGIN/,/CI-CONSTRAINTS-END/p' $(LOGS)/ci_checks.log | grep -E "(ERROR|WARNING) STA-"
 	$(PYTHON) scripts/check_floorplan.py $(OWN_REPORTS)/3_3_place_gp.def --config flow/floorplan.mk --skip-halos
 	$(PYTHON) scripts/utilization.py $(OWN_REPORTS)/3_3_place_gp.def
+
+# Scan shift through every chain of the placed design (about 5 minutes, one thread)
+scan-shift: $(STAMPS)/place.done
+	$(PYTHON) scripts/scan_shift.py --odb $(RESULTS)/3_place.odb
 
 test-checks:
 	python3 -m pytest -q tests/test_layout_checks.py
