@@ -52,7 +52,7 @@ typical-only views and is an estimate.
 | `tests/` | model tests, hand-worked cases and the tests of the project's own check scripts |
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | ORFS configuration, floorplan, pin, power grid, placement and clock scripts |
-| `scripts/` | the project's own checks (floorplan, utilization, SLVT share, slice bands, reset X check) |
+| `scripts/` | the project's own checks (floorplan, utilization, SLVT share, slice bands, macro pin access, reset X check, scan shift) |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | plan, interface and design review |
 | `runs/` | the runs table and the record of each run that decided something |
@@ -75,6 +75,7 @@ minutes on this machine.
 | `make synth`, `make floorplan`, `make place`, `make grt` | the flow up to each stage; each stage reruns only when the content of its inputs changes |
 | `make drt-trial` | a detailed route of the nets on the ROB and bank macros |
 | `make checks` | the project's own checks on the placed database |
+| `make scan-shift` | the scan shift simulation through every chain of the placed design |
 
 Build results go to `build/`, which is not committed.
 
@@ -102,8 +103,9 @@ route of the macro nets. What is still open, with its figure where there is one:
   because the core's internal reset lasts longer than the 8-cycle pipe and the
   valid bits it would set are cleared by the same reset, but no test shows
   that.
-- The scan shift simulation through every chain is not written yet. Chains are
-  stitched and traced by `scripts/check_floorplan.py`.
+- The scan shift simulation (`make scan-shift`) has run on the placed design
+  only: all 8,430 scan flops shift through their four chains (2,786, 2,786 and
+  2,784 on `clk`, 74 on `reg_clk`). It has not run on a netlist after the tree.
 - Icarus cannot read the RTL's multi-dimensional packed arrays, so the reset X
   check (`scripts/reset_xcheck.py`) simulates Verilog elaborated by Yosys
   without optimisation.
