@@ -350,18 +350,29 @@ module bgu_writeback
 
   assign read_valid = tag_valid[0];
 
-  // ROUNDING MASKS
-  // The product has at most 25 bits, so every shift above 25 rounds to zero as 25 does
+  // CONFIGURATION COPIES AND ROUNDING MASKS
+  // SHIFT and the scales come from the registers at the far end of the block. They change only
+  // while the block is idle, so copies a cycle behind them are exact and keep that wire out of
+  // the datapath. The product has at most 25 bits, so every shift above 25 rounds as 25 does.
+  logic [7:0]  scale_one_copy;
+  logic [7:0]  scale_two_copy;
   logic [4:0]  shift_limited;
   logic [25:0] half;
   logic [24:0] below_mask;
   logic [25:0] above_mask;
   logic        tie_enable;
 
-  assign shift_limited = (shift > 5'd25) ? 5'd25 : shift;
-  assign tie_enable = (shift_limited != 5'd0);
-  assign half = tie_enable ? 26'd1 << (shift_limited - 5'd1) : 26'd0;
-  assign below_mask = (25'd1 << shift_limited) - 25'd1;
+  always_ff @(posedge clk) begin
+    logic [4:0] limited;
+    limited = (shift > 5'd25) ? 5'd25 : shift;
+    scale_one_copy <= scale_one;
+    scale_two_copy <= scale_two;
+    shift_limited <= limited;
+    tie_enable <= (limited != 5'd0);
+    half <= (limited != 5'd0) ? 26'd1 << (limited - 5'd1) : 26'd0;
+    below_mask <= (25'd1 << limited) - 25'd1;
+  end
+
   assign above_mask = ~{below_mask[18:0], 7'h7f};
 
   // DATA PIPELINE, ONE PATH PER CELL READ IN THE SAME CYCLES
@@ -436,7 +447,7 @@ module bgu_writeback
         end
       end
 
-      assign scale = (tag_slots[2] == 2'b11) ? scale_two : scale_one;
+      assign scale = (tag_slots[2] == 2'b11) ? scale_two_copy : scale_one_copy;
     end else begin : g_one_slot
       logic [7:0][15:0] masked;
 
@@ -452,7 +463,7 @@ module bgu_writeback
         end
       end
 
-      assign scale = scale_one;
+      assign scale = scale_one_copy;
     end
 
     // Stage 2 also takes the scale digits. The multiples are added with their sign bits inverted,
