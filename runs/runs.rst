@@ -110,3 +110,12 @@ each run that decided something is beside this table.
      -
      -
      -
+   * - 11
+     - 4 lanes (53,540 cells), upright, local copies of SHIFT and the scales in the writeback
+     - trial global route
+     - +70.2 placed, +7.7 at global route
+     - 0 placed, 0 at global route
+     - -13.3
+     - 0
+     - not run
+     - 15,081 (53%)

@@ -16,9 +16,10 @@ run are open (see Open items).
 
 ## Targets and measured results
 
-Flow figures are from run 9 of `runs/runs.rst` (RTL of commit 034aeb3), at the
+Flow figures are from run 11 of `runs/runs.rst` (RTL of commit 54beeec), at the
 slow corner in `func` with 5% OCV, 28 ps setup uncertainty, scan flops and clock
-gates, and ideal clocks. Function figures are from `signoff run --only
+gates, and ideal clocks; the macro pin trial is from run 9 on the same
+floorplan. Function figures are from the CI run of `signoff run --only
 lock,design,bench,mutants,coverage` on the same RTL. SRAM timing rests on
 typical-only views and is an estimate.
 
@@ -28,12 +29,12 @@ typical-only views and is an estimate.
 | bench runs on RTL | all pass | 12 of 12 | met |
 | line and branch coverage | 90% each | 100% (828 of 828) and 99.4% (310 of 312) | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | met |
-| placed setup WNS at SS | -47 ps or better | +27.6 ps (TNS 0) | met |
-| setup WNS at trial global route | none set | -26.8 ps (TNS -120 ps) | open until tree and repair |
-| hold at FF, placed | not negative | -12.7 ps | open, repaired after the tree |
-| cells | about 50,000 placed | 53,122 synthesized, 52,029 placed before the tree | see doc/plan.rst |
-| starting utilization | 53% at 4:1 | 50.6% at 4:1 (core 336.96 x 84.24 um) | open until RTL freeze |
-| SLVT share | at most 35% | 10.2% | met at placement |
+| placed setup WNS at SS | -47 ps or better | +70.2 ps (TNS 0) | met |
+| setup WNS at trial global route | none set | +7.7 ps (TNS 0) | met before the tree |
+| hold at FF, placed | not negative | -13.3 ps | open, repaired after the tree |
+| cells | about 50,000 placed | 53,540 synthesized, 52,451 placed before the tree | see doc/plan.rst |
+| starting utilization | 53% at 4:1 | 50.8% at 4:1 (core 336.96 x 84.24 um) | open until RTL freeze |
+| SLVT share | at most 35% | 11.3% | met at placement |
 | lane registers in their band | at least 98% | 1,028 of 1,028 after detailed placement | met at placement |
 | trial global route overflow | none | none | met |
 | ROB and bank pins reached | all | 1,896 of 1,896, no violation | met |
@@ -88,14 +89,12 @@ route of the macro nets. What is still open, with its figure where there is one:
   `signoff run` in both modes have not been run. A first tree with the stock
   builder stopped in hold repair after 11,431 buffers
   (`runs/07_clock_tree_trial.rst`); the tree is to be designed as a script.
-- Starting utilization is 50.6% at 4:1 instead of 53%. The 84-um ROB macro
+- Starting utilization is 50.8% at 4:1 instead of 53%. The 84-um ROB macro
   stands upright, because turned it has no pin access, and 53% at 4:1 would give
   a core 82.6 um tall. The outline is fixed at RTL freeze (signoff/pending).
 - LANES is 4, the nearest to the planned 50,000 cells. The requirement's eight
   lane bands become four, one per lane. At 8 lanes the sparse run misses the
   throughput by 0.003 cycles per entry (doc/plan.rst).
-- At the trial global route the worst path (-26.8 ps) carries SHIFT from the
-  configuration registers at the west end to the writeback at the east end.
 - Three mutants survive in the CI draw. Two no input can reach: bit 7 of bucket
   7's count (a chunk holds at most 121 entries there) and the gather's entry
   count in its spill state, which nothing reads there. The third drops the
