@@ -16,8 +16,8 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # ORFS steps run one after another, also when make ci runs the checks side by side
 ORFS = env BGU_ROOT=$(BGU_ROOT) BGU_VERILOG="$(abspath $(RTL))" $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(BGU_ROOT)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
-RUN = $(ORFS) TRIAL=$(TRIAL) OWN_REPORTS=$(OWN_REPORTS) run RUN_SCRIPT=$(BGU_ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
+	DESIGN_CONFIG=$(BGU_ROOT)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' OWN_REPORTS=$(OWN_REPORTS)
+RUN = $(ORFS) TRIAL=$(TRIAL) run RUN_SCRIPT=$(BGU_ROOT)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
 DRT_ITERATIONS ?= 20
 DRT_SCOPE ?= macros
 STAMP = $(PYTHON) flow/stamp.py
@@ -25,7 +25,7 @@ COMMON = flow/config.mk flow/bgu_flow.sdc constraints/bgu_func.sdc
 
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
-.PHONY: all synth floorplan gplace place grt drt-trial ci-flow checks scan-shift test-checks clean FORCE
+.PHONY: all synth floorplan gplace place cts route final grt drt-trial ci-flow checks scan-shift test-checks clean FORCE
 all: place
 
 # SYNTHESIS
@@ -98,6 +98,39 @@ $(STAMPS)/drt.done: $(STAMPS)/drt.in
 
 drt-trial: $(STAMPS)/drt.done
 
+# CLOCK TREE
+# The tree starts from the repaired placement, which ORFS expects under the name of its own last step.
+$(STAMPS)/cts.in: $(STAMPS)/place.done FORCE
+	@$(STAMP) $@ $(RESULTS)/3_6_place_repair_timing.odb $(COMMON) flow/cts.mk flow/cts_prepare.tcl flow/post_cts.tcl flow/clock_report.tcl
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.in
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	$(ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+cts: $(STAMPS)/cts.done
+
+# ROUTING
+$(STAMPS)/route.in: $(STAMPS)/cts.done FORCE
+	@$(STAMP) $@ $(RESULTS)/4_cts.odb $(COMMON) flow/route.mk
+
+$(STAMPS)/route.done: $(STAMPS)/route.in
+	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+route: $(STAMPS)/route.done
+
+# FINAL DATABASE AND GDS
+$(STAMPS)/final.in: $(STAMPS)/route.done FORCE
+	@$(STAMP) $@ $(RESULTS)/5_route.odb $(COMMON) flow/final_rc.tcl flow/layout_image.py
+
+$(STAMPS)/final.done: $(STAMPS)/final.in
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(PYTHON) flow/layout_image.py $(RESULTS)/6_final.def $(OWN_REPORTS)/layout_routed.png --congestion $(REPORTS)/congestion.rpt
+	touch $@
+
+final: $(STAMPS)/final.done
+
 # CHECKS
 PLACED_DEF = $(OWN_REPORTS)/3_place.def
 checks:
@@ -126,3 +159,4 @@ clean:
 FORCE:
 
 include ci.mk
+include views.mk

@@ -24,3 +24,4 @@ include $(BGU_ROOT)/flow/synth.mk
 include $(BGU_ROOT)/flow/floorplan.mk
 include $(BGU_ROOT)/flow/place.mk
 include $(BGU_ROOT)/flow/cts.mk
+include $(BGU_ROOT)/flow/route.mk

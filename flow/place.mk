@@ -3,7 +3,6 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(BGU_ROOT)/flow/post_gplace.tcl
 
