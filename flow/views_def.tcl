@@ -1,0 +1,2 @@
+read_db $::env(VIEW_DB)
+write_def $::env(VIEW_DEF)

@@ -1,0 +1,91 @@
+# HAND-OFF VIEWS
+# From the final database by default. VIEW_DB and VIEW_OUT point the views at another database, read only, and
+# VIEW_PARASITICS = placement gives early views of a database that is not routed yet.
+VIEW_DB ?= $(RESULTS)/6_final.odb
+VIEW_GDS ?= $(basename $(VIEW_DB)).gds
+VIEW_OUT ?= $(BGU_ROOT)/build/views
+VIEW_STAMPS = $(VIEW_OUT)/stamps
+VIEW_LOGS = $(VIEW_OUT)/logs
+VIEW_FLOW = $(if $(filter $(abspath $(RESULTS)/6_final.odb),$(abspath $(VIEW_DB))),$(STAMPS)/final.done)
+VIEW_PARASITICS ?= extract
+OPENROAD = openroad -no_init -no_splash -exit
+
+# Liberty of one corner: the LVT and SLVT cell libraries and the macros' own views, which are typical only
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+NLDM = $(PLATFORM_DIR)/lib/NLDM
+VIEW_MACROS := $(shell sed -n 's/^MACRO_NAMES = //p' flow/config.mk)
+VIEW_CORNERS := slow typical fast
+CORNER_TAG_slow := SS
+CORNER_TAG_typical := TT
+CORNER_TAG_fast := FF
+corner_libs = $(foreach vt,L SL,$(NLDM)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(NLDM)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz $(NLDM)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(NLDM)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz $(NLDM)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib) \
+	$(foreach macro,$(VIEW_MACROS),$(NLDM)/$(macro).lib)
+
+VIEW_FILES = $(addprefix $(VIEW_OUT)/,bgu.gds bgu.lef bgu.v bgu_pg.v bgu_func.sdc bgu_shift.sdc) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/bgu_$(corner).lib $(VIEW_OUT)/bgu_$(corner).spef)
+
+.PHONY: views signoff final-def
+.NOTINTERMEDIATE: $(VIEW_STAMPS)/timing_%.in
+views: $(VIEW_FILES)
+
+$(VIEW_STAMPS)/db.in: $(VIEW_FLOW) FORCE
+	@$(STAMP) $@ $(VIEW_DB)
+
+$(VIEW_STAMPS)/gds.in: $(VIEW_FLOW) FORCE
+	@$(STAMP) $@ $(VIEW_GDS)
+
+# GDS AND CONSTRAINTS
+$(VIEW_OUT)/bgu.gds: $(VIEW_STAMPS)/gds.in
+	cp $(VIEW_GDS) $@
+
+$(VIEW_OUT)/bgu_%.sdc: constraints/bgu_%.sdc
+	mkdir -p $(VIEW_OUT)
+	cp $< $@
+
+# ABSTRACT AND NETLISTS
+$(VIEW_STAMPS)/layout.in: $(VIEW_STAMPS)/db.in FORCE
+	@$(STAMP) $@ $(VIEW_STAMPS)/db.in flow/views_layout.tcl
+
+$(VIEW_OUT)/bgu.lef $(VIEW_OUT)/bgu.v $(VIEW_OUT)/bgu_pg.v &: $(VIEW_STAMPS)/layout.in
+	mkdir -p $(VIEW_LOGS)
+	env VIEW_DB=$(abspath $(VIEW_DB)) VIEW_OUT=$(VIEW_OUT) $(OPENROAD) flow/views_layout.tcl 2>&1 | tee $(VIEW_LOGS)/layout.log
+
+# LIBERTY AND SPEF, one corner a session
+$(VIEW_STAMPS)/timing_%.in: $(VIEW_STAMPS)/db.in FORCE
+	@$(STAMP) $@ $(VIEW_STAMPS)/db.in flow/views_timing.tcl constraints/bgu_views.sdc $(PLATFORM_DIR)/rcx_patterns.rules \
+		-- $(VIEW_PARASITICS) $(call corner_libs,$(CORNER_TAG_$*))
+
+$(VIEW_OUT)/bgu_%.lib $(VIEW_OUT)/bgu_%.spef: $(VIEW_STAMPS)/timing_%.in
+	mkdir -p $(VIEW_LOGS)
+	env VIEW_DB=$(abspath $(VIEW_DB)) VIEW_OUT=$(VIEW_OUT) VIEW_CORNER=$* VIEW_SDC=$(BGU_ROOT)/constraints/bgu_views.sdc \
+		VIEW_PLATFORM=$(PLATFORM_DIR) VIEW_PARASITICS=$(VIEW_PARASITICS) VIEW_LIBS="$(call corner_libs,$(CORNER_TAG_$*))" \
+		$(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(VIEW_LOGS)/timing_$*.log
+
+# SIGN-OFF
+# Every step runs even when an earlier one fails. A step that fails with a row in signoff/pending stays open.
+CHECK_DIR = $(BGU_ROOT)/build/own_checks
+FINAL_DB = $(RESULTS)/6_final.odb
+FINAL_DEF = $(CHECK_DIR)/6_final.def
+
+final-def:
+	mkdir -p $(CHECK_DIR)
+	env VIEW_DB=$(FINAL_DB) VIEW_DEF=$(FINAL_DEF) $(OPENROAD) flow/views_def.tcl 2>&1 | tee $(CHECK_DIR)/final_def.log
+
+# The steps name make through SUBMAKE, not MAKE, so that make -n lists this recipe instead of running it.
+# The views take the final database as the first step left it, so that a failed flow is not run twice.
+SUBMAKE = $(MAKE) --no-print-directory
+
+signoff:
+	$(PYTHON) scripts/signoff_steps.py --logs $(CHECK_DIR)/logs --pending signoff/pending \
+		"final=$(SUBMAKE) final" \
+		"signoff=signoff run signoff/bgu.toml -j 8 --out build/signoff/bgu" \
+		"scan_shift=$(PYTHON) scripts/scan_shift.py --odb $(FINAL_DB) --build $(CHECK_DIR)/scan" \
+		"reset_xcheck=$(PYTHON) scripts/reset_xcheck.py --build $(CHECK_DIR)/xcheck" \
+		"final_def=$(SUBMAKE) final-def" \
+		"check_floorplan=$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF) --config flow/floorplan.mk" \
+		"utilization=$(PYTHON) scripts/utilization.py $(FINAL_DEF)" \
+		"slvt_share=$(PYTHON) scripts/slvt_share.py $(FINAL_DEF)" \
+		"slice_bands=$(PYTHON) scripts/slice_bands.py $(FINAL_DEF)" \
+		"views=$(SUBMAKE) -j3 views VIEW_FLOW="
