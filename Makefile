@@ -122,11 +122,12 @@ route: $(STAMPS)/route.done
 
 # FINAL DATABASE AND GDS
 $(STAMPS)/final.in: $(STAMPS)/route.done FORCE
-	@$(STAMP) $@ $(RESULTS)/5_route.odb $(COMMON) flow/final_rc.tcl flow/layout_image.py
+	@$(STAMP) $@ $(RESULTS)/5_route.odb $(COMMON) flow/final_rc.tcl flow/layout_image.py flow/gds_image.py
 
 $(STAMPS)/final.done: $(STAMPS)/final.in
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	$(PYTHON) flow/layout_image.py $(RESULTS)/6_final.def $(OWN_REPORTS)/layout_routed.png --congestion $(REPORTS)/congestion.rpt
+	$(PYTHON) flow/layout_image.py $(RESULTS)/6_final.def $(OWN_REPORTS)/units_routed.png --congestion $(REPORTS)/congestion.rpt
+	$(PYTHON) flow/gds_image.py $(RESULTS)/6_final.gds $(OWN_REPORTS)/layout_routed.png
 	touch $@
 
 final: $(STAMPS)/final.done

@@ -1,11 +1,17 @@
 # DIE FROM SYNTHESIZED AREA
-# The core is a 4:1 rectangle at 53% starting utilization of standard cells and macros.
+# The core is a 4:1 rectangle at 53% starting utilization of standard cells and macros. Flops count at the size
+# of the scan twin that they take before placement (flow/scan_swap.tcl).
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDefUnits]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(S?L)$} [$master getName] -> drive flavour]
+      && ![regexp {_sync[^/]*/meta} [$inst getName]]} {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_${flavour}]
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
