@@ -183,7 +183,8 @@ requirement was eased. Finding 17 is open.
        specification's 53% and 4:1, a core 82.6 um tall, lower than the 84-um
        ROB macro that spans the upright floorplan's height.
      - medium
-     - None yet. The trial core is held at 336.96 x 84.24 um (51%). Counted with
-       the scan flops the same rule gives 84.3 um. The outline is set at RTL
-       freeze.
-     - open until RTL freeze
+     - Starting utilization is counted on the netlist that enters placement,
+       with the scan flops swapped in. There the rule gives a core 84.24 um tall
+       (39 rows) and 336.96 um wide, at 53.0%, which holds the upright ROB. The
+       outline is frozen at that size (doc/plan.rst, Outline).
+     - ``flow/die_size.tcl``, ``scripts/utilization.py`` on the placed database

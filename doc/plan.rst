@@ -458,56 +458,71 @@ Floorplan
 Outline
 ~~~~~~~
 
-The core is a 4:1 rectangle, long axis east-west, between the NoC spine (south)
-and the BEV accelerator (north). The specification sets it at RTL freeze from a
-starting utilization of 53%. ``flow/die_size.tcl`` takes the cell and macro area
-of the synthesized netlist and computes
+The outline is fixed at RTL freeze (commit of the freeze in the README). The
+core is a 4:1 rectangle, long axis east-west, between the NoC spine (south) and
+the BEV accelerator (north), sized for a starting utilization of 53%:
 
 .. code-block:: text
 
    core area = (cell area + macro area) / 0.53
    H = sqrt(core area / 4),  W = 4 H
 
-It rounds H to a multiple of eight rows (2.16 um, which is also a multiple of the
-0.048-um M4 pitch), so that a macro flush with the north edge has its pins on M4
-tracks. The upright ROB macro is 84 um tall and spans the core, so H is never
-less than 84.24 um. Where the rule gives less, the utilization falls instead.
+Starting utilization is counted on the netlist that enters placement, which is
+the synthesized netlist with every flop but the synchronizers' first stages
+swapped to its scan form (``SDFHx1`` is 0.073 um2 larger than ``DFFHQNx1``). ``flow/die_size.tcl`` rounds H to whole rows of
+2.16 um (also a multiple of the 0.048-um M4 pitch), so that a macro flush with
+the north edge has its pins on M4 tracks, and never lets it fall below the 84-um
+upright ROB macro.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 52 24 24
 
    * - quantity
-     - plan estimate, 8 lanes
-     - first synthesis, 8 lanes
-     - LANES = 4
+     - synthesized netlist
+     - with scan flops (placement start)
    * - standard-cell area (um2)
-     - 5,000
-     - 9,341
-     - 6,986
-   * - macro area (um2)
-     - 7,464
-     - 7,464
-     - 7,464
-   * - 4:1 core at 53% (um)
-     - 307 x 77
-     - 356.40 x 89.10
-     - 330.2 x 82.6
-   * - trial core (um)
-     -
-     -
+     - 6,949.8 (53,540 cells)
+     - 7,569.7
+   * - macro area (um2), ten SRAMs
+     - 7,463.8
+     - 7,463.8
+   * - core area at 53% (um2)
+     - 27,195
+     - 28,365
+   * - H = sqrt(area / 4) (um)
+     - 82.45
+     - 84.21
+   * - frozen core (um)
      - 336.96 x 84.24
-   * - starting utilization
-     - 53%
-     - 53%
-     - 51%
+     - 336.96 x 84.24
+   * - utilization of the frozen core
+     - 50.8%
+     - 53.0%
 
-At LANES = 4 the 53% rule gives a core 82.6 um tall, lower than the ROB macro,
-so the trial core is held at 336.96 x 84.24 um and starts at 51%. Read on the
-netlist after the scan flops are swapped in (``SDFHx1`` is 0.073 um2 larger than
-``DFFHQNx1``, about 620 um2 over 8,518 flops), the same rule gives 84.3 um and
-puts the trial core at 53%. The outline is set at RTL freeze, and until then the
-53% target against the ROB height is an open point.
+The frozen outline is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - 
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core (39 rows)
+     - 336.96
+     - 84.24
+     - 28,385.5
+   * - die
+     - 341.28
+     - 88.56
+     - 30,223.8
+
+The die adds a 2.16-um margin all round for the block pins, so its own ratio is
+3.85:1. Counted on the synthesized netlist before the scan swap, the same rule
+would give a core 82.45 um tall, lower than the upright ROB, so it could not be
+met with the ROB upright.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -692,7 +707,7 @@ VDD and VSS use:
   macros included,
 * M7 straps at a 10.8-um pitch to carry the stack from M6 to M8,
 * M8 horizontal and M9 vertical straps, 1.6 um wide, a VDD and a VSS strap every
-  20 um, with the M9 straps as the block's supply pins.
+  6.4 um, with the M9 straps as the block's supply pins.
 
 Signals use M1 to M7 only. Every macro stands upright, so its horizontal M4
 supply pins meet the M5 straps that cross it. The M6 to M7 and M8 to M9
@@ -719,13 +734,19 @@ each. The block's current is an estimate:
    * - total, rounded up
      - 50
 
-At 0.63 V that is about 80 mA, so the grid may have no more than about
-0.24 ohm from the M9 pins to any cell on each rail. About 17 M9 straps of each
-rail share the current, about 5 mA each. The four ROB macros draw about 19 mA
-within the 97 x 84 um at the east end, which is where the drop will be largest,
-and the straps run over them at full density. Sign-off measures the drop on the
-routed database.
+At 0.63 V that is about 80 mA. M9 is the kit's top routing layer, so the chip
+feeds the block from bumps that land on its M9 straps. No bump map is given,
+so sign-off feeds each rail at points that stand for a 40-um bump array over
+the block, VDD and VSS in a checkerboard of two rows and eight columns, three
+points along each 16-um pad (``[power]`` in ``signoff/bgu.toml``). Each rail
+then has eight bumps, 80 um apart along a row.
+
+The first grid had an M8 and M9 strap of each rail every 20 um. An estimate on
+the placed database (3 mW a macro and 20 mW over the cells by area, at 0.7 V)
+gave a worst drop of 35.2 mV (5.0%) on VDD from those feed points, most of it in
+spreading the current from a bump along M9 and M8. M8 and M9 carry no signals,
+so their straps now come every 6.4 um, which brought the same estimate to
+10.4 mV (1.5%). Sign-off measures the drop on the routed database at SS.
 
 The block is flat, with one level of sign-off, so flat timing across a hierarchy
-does not apply to it. Its 3% is its own share of the drop, from its M9 pins to its
-cells, and the SoC grid above the pins is budgeted by the chip.
+does not apply to it, and the whole 3% is its own.

@@ -2,10 +2,13 @@ include = "signoff/bgu.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+variant = "base"                     # the flow's VARIANT
+
 [files]
-synth = "build/flow/orfs/results/asap7/bgu/base/1_2_yosys.v"
-odb = "build/flow/orfs/results/asap7/bgu/base/6_final.odb"
-gds = "build/flow/orfs/results/asap7/bgu/base/6_final.gds"
+synth = "build/flow/orfs/results/asap7/bgu/$variant/1_2_yosys.v"
+odb = "build/flow/orfs/results/asap7/bgu/$variant/6_final.odb"
+gds = "build/flow/orfs/results/asap7/bgu/$variant/6_final.gds"
 
 # MODES
 [[mode]]
@@ -76,12 +79,104 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
 # SCAN
+# The flow swaps every flop but the synchronizers' first stages to SDFH after floorplan, and stitches four chains
+# by placement: chains 0 to 2 on clk and chain 3 on reg_clk, so no chain crosses a domain. The clock gates' test
+# input is on scan_enable in the RTL already.
 [[inserted]]
 hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "full scan is swapped in and stitched by placement after synthesis"
+reason = "full scan is swapped in and stitched by placement after synthesis, and the RTL ties scan_out low"
+
+# CROSSINGS
+# The reset bypass in scan_mode takes both pins straight to the registers, so the reset entry holds only in func.
+# Shift mode needs no entry of its own, since a mode that only shifts is not searched.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+to = ["u_core_reset_sync.meta", "u_core_reset_sync.held", "u_core_pin_sync.meta", "u_core_pin_sync.held", "u_reg_reset_sync.meta", "u_reg_reset_sync.held"]
+modes = ["func"]
+reason = "asynchronous resets, released through bgu_reset_sync in each domain that they reset"
+
+# The core's internal reset, which core_active holds, also clears the second stage of u_req_sync. A request cut by
+# it is withdrawn by the front end and raised again once the core is back.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cross_req", "u_regs.reset_seen", "u_regs.core_token", "u_regs.cross_ack"]
+gated_by = ["u_regs.core_active"]
+reason = "handshake levels of the register port, each through a two-flop bgu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cross_we", "u_regs.cross_addr", "u_regs.cross_wdata"]
+reason = "request fields held by reg_clk from before cross_req rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "read data held by clk from before cross_ack rises until the next request"
+
+# NETLIST EXCEPTIONS
+[[allow]]
+what = "constant_output"
+names = ["mem_arlen", "mem_arsize", "mem_arburst", "mem_araddr[0]", "mem_araddr[1]", "mem_araddr[2]", "mem_araddr[3]", "mem_araddr[4]", "mem_araddr[5]", "mem_araddr[6]", "mem_araddr[7]", "mem_araddr[8]", "mem_araddr[9]", "mem_araddr[10]"]
+reason = "every burst is 64 INCR beats of 32 bytes from a 2,048-byte boundary"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the widest register field is 29 bits, so bits 31:29 of a write belong to no field"
 
 # POWER
+# The feed points stand for a 40-um bump array over the block, VDD and VSS in a checkerboard of two rows and
+# eight columns. Each 16-um pad feeds every M9 strap of its rail beneath it at three points. The lists are
+# printed by flow/bump_points.tcl from the floorplan database.
 [power]
+corner = "SS"                        # the drop limit holds at 0.63 V, as every other requirement
 workload = "test=workload"
+from_ns = "steady_from_ns"           # steady state, chunk 2 to the last chunk
+to_ns = "steady_to_ns"
+sources.VDD = [
+  ["M9", 31.960, 18.28], ["M9", 31.960, 24.28], ["M9", 31.960, 30.28],
+  ["M9", 38.360, 18.28], ["M9", 38.360, 24.28], ["M9", 38.360, 30.28],
+  ["M9", 108.760, 18.28], ["M9", 108.760, 24.28], ["M9", 108.760, 30.28],
+  ["M9", 115.160, 18.28], ["M9", 115.160, 24.28], ["M9", 115.160, 30.28],
+  ["M9", 121.560, 18.28], ["M9", 121.560, 24.28], ["M9", 121.560, 30.28],
+  ["M9", 191.960, 18.28], ["M9", 191.960, 24.28], ["M9", 191.960, 30.28],
+  ["M9", 198.360, 18.28], ["M9", 198.360, 24.28], ["M9", 198.360, 30.28],
+  ["M9", 268.760, 18.28], ["M9", 268.760, 24.28], ["M9", 268.760, 30.28],
+  ["M9", 275.160, 18.28], ["M9", 275.160, 24.28], ["M9", 275.160, 30.28],
+  ["M9", 281.560, 18.28], ["M9", 281.560, 24.28], ["M9", 281.560, 30.28],
+  ["M9", 70.360, 58.28], ["M9", 70.360, 64.28], ["M9", 70.360, 70.28],
+  ["M9", 76.760, 58.28], ["M9", 76.760, 64.28], ["M9", 76.760, 70.28],
+  ["M9", 147.160, 58.28], ["M9", 147.160, 64.28], ["M9", 147.160, 70.28],
+  ["M9", 153.560, 58.28], ["M9", 153.560, 64.28], ["M9", 153.560, 70.28],
+  ["M9", 159.960, 58.28], ["M9", 159.960, 64.28], ["M9", 159.960, 70.28],
+  ["M9", 230.360, 58.28], ["M9", 230.360, 64.28], ["M9", 230.360, 70.28],
+  ["M9", 236.760, 58.28], ["M9", 236.760, 64.28], ["M9", 236.760, 70.28],
+  ["M9", 307.160, 58.28], ["M9", 307.160, 64.28], ["M9", 307.160, 70.28],
+  ["M9", 313.560, 58.28], ["M9", 313.560, 64.28], ["M9", 313.560, 70.28],
+  ["M9", 319.960, 58.28], ["M9", 319.960, 64.28], ["M9", 319.960, 70.28],
+]
+sources.VSS = [
+  ["M9", 67.160, 18.28], ["M9", 67.160, 24.28], ["M9", 67.160, 30.28],
+  ["M9", 73.560, 18.28], ["M9", 73.560, 24.28], ["M9", 73.560, 30.28],
+  ["M9", 79.960, 18.28], ["M9", 79.960, 24.28], ["M9", 79.960, 30.28],
+  ["M9", 150.360, 18.28], ["M9", 150.360, 24.28], ["M9", 150.360, 30.28],
+  ["M9", 156.760, 18.28], ["M9", 156.760, 24.28], ["M9", 156.760, 30.28],
+  ["M9", 227.160, 18.28], ["M9", 227.160, 24.28], ["M9", 227.160, 30.28],
+  ["M9", 233.560, 18.28], ["M9", 233.560, 24.28], ["M9", 233.560, 30.28],
+  ["M9", 239.960, 18.28], ["M9", 239.960, 24.28], ["M9", 239.960, 30.28],
+  ["M9", 310.360, 18.28], ["M9", 310.360, 24.28], ["M9", 310.360, 30.28],
+  ["M9", 316.760, 18.28], ["M9", 316.760, 24.28], ["M9", 316.760, 30.28],
+  ["M9", 28.760, 58.28], ["M9", 28.760, 64.28], ["M9", 28.760, 70.28],
+  ["M9", 35.160, 58.28], ["M9", 35.160, 64.28], ["M9", 35.160, 70.28],
+  ["M9", 41.560, 58.28], ["M9", 41.560, 64.28], ["M9", 41.560, 70.28],
+  ["M9", 111.960, 58.28], ["M9", 111.960, 64.28], ["M9", 111.960, 70.28],
+  ["M9", 118.360, 58.28], ["M9", 118.360, 64.28], ["M9", 118.360, 70.28],
+  ["M9", 188.760, 58.28], ["M9", 188.760, 64.28], ["M9", 188.760, 70.28],
+  ["M9", 195.160, 58.28], ["M9", 195.160, 64.28], ["M9", 195.160, 70.28],
+  ["M9", 201.560, 58.28], ["M9", 201.560, 64.28], ["M9", 201.560, 70.28],
+  ["M9", 271.960, 58.28], ["M9", 271.960, 64.28], ["M9", 271.960, 70.28],
+  ["M9", 278.360, 58.28], ["M9", 278.360, 64.28], ["M9", 278.360, 70.28],
+]
