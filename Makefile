@@ -25,7 +25,7 @@ COMMON = flow/config.mk flow/bgu_flow.sdc constraints/bgu_func.sdc
 
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
-.PHONY: all synth floorplan gplace place cts route final grt drt-trial ci-flow checks scan-shift test-checks clean FORCE
+.PHONY: all synth floorplan gplace place cts route final eco grt drt-trial ci-flow checks scan-shift test-checks clean FORCE
 all: place
 
 # SYNTHESIS
@@ -131,6 +131,28 @@ $(STAMPS)/final.done: $(STAMPS)/final.in
 	touch $@
 
 final: $(STAMPS)/final.done
+
+# TIMING ECO ON THE ROUTED DATABASE
+# The ECO writes the fill stage of a variant of its own, and the stock final report and GDS follow from there.
+ECO_VARIANT := $(VARIANT)_eco
+ECO_RESULTS := $(WORK)/results/asap7/bgu/$(ECO_VARIANT)
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 10
+
+$(STAMPS)/eco.in: $(STAMPS)/final.done FORCE
+	@$(STAMP) $@ $(RESULTS)/6_final.odb $(COMMON) flow/eco.tcl flow/final_rc.tcl -- $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.in
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		run RUN_SCRIPT=$(BGU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(PYTHON) flow/gds_image.py $(ECO_RESULTS)/6_final.gds $(OWN_REPORTS)/layout_eco.png
+	touch $@
+
+eco: $(STAMPS)/eco.done
 
 # CHECKS
 PLACED_DEF = $(OWN_REPORTS)/3_place.def

@@ -426,6 +426,29 @@ the ROB valid bits, one for the configuration registers, and in writeback one pe
 valid-bit copy, one for the data pipeline, one for the output beat and one per
 channel group of each FIFO entry.
 
+Clock tree
+~~~~~~~~~~
+
+Both clocks enter on the west edge. The tree is built by ``flow/cts.mk`` and two
+scripts around the tree builder:
+
+* The tree uses BUFx12 (LVT) at the root and in every level. The builder's
+  H-tree splits the 4:1 register region along the long axis first, so the trunk
+  runs east from the clock pin, and the root nets take a double-width,
+  double-spaced rule.
+* Clock wires are estimated on M5 and routed on M4 to M7.
+* The ten SRAMs' 14 clock pins are taken off the clock net before the tree is
+  built. Afterwards each SRAM gets a BUFx12 beside its pins, driven from the
+  branch that feeds the leaf of its nearest registers, so it is clocked with the
+  logic around it rather than from a macro tree of its own.
+* After the tree the constraints are read again with ``clock_tree_built``, so
+  the port budgets count from the built tree's mean arrival, and then setup and
+  hold are repaired. Hold repair may use the HB delay cells from then on.
+
+``flow/clock_report.tcl`` reports the insertion delay and skew of each clock at
+each corner and the spread of the port registers around the mean arrival, which
+sign-off holds to 5% of the period or 30 ps.
+
 Scan
 ----
 

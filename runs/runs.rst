@@ -3,7 +3,9 @@ Runs
 
 Each row is one run of the flow on the full RTL, in order. Timing is at the
 slow corner in ``func`` with 5% OCV, 28 ps setup uncertainty and scan flops and
-clock gates in, with ideal clocks (no tree yet); hold is at the fast corner.
+clock gates in; hold is at the fast corner. Up to run 11 the clocks are ideal.
+From run 12 on the figures after the tree are the flow's own, with propagated
+clocks, and the sign-off figures are in the run's record.
 Figures that rest on the typical-only SRAM models are estimates. A record of
 each run that decided something is beside this table.
 
