@@ -132,21 +132,24 @@ $(STAMPS)/final.done: $(STAMPS)/final.in
 
 final: $(STAMPS)/final.done
 
-# TIMING ECO ON THE ROUTED DATABASE
+# ECO ON THE ROUTED DATABASE
 # The ECO writes the fill stage of a variant of its own, and the stock final report and GDS follow from there.
 ECO_VARIANT := $(VARIANT)_eco
 ECO_RESULTS := $(WORK)/results/asap7/bgu/$(ECO_VARIANT)
-ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN ?= 10
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
+ECO_SLEW_MARGIN ?= 5
+ECO_CLOCK_SLEW_PS ?= 55
 
 $(STAMPS)/eco.in: $(STAMPS)/final.done FORCE
-	@$(STAMP) $@ $(RESULTS)/6_final.odb $(COMMON) flow/eco.tcl flow/final_rc.tcl -- $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)
+	@$(STAMP) $@ $(RESULTS)/6_final.odb $(COMMON) flow/eco.tcl flow/final_rc.tcl $(REPORTS)/5_route_drc.rpt -- $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW_PS)
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.in
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) \
+		ECO_DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
 		run RUN_SCRIPT=$(BGU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	$(PYTHON) flow/gds_image.py $(ECO_RESULTS)/6_final.gds $(OWN_REPORTS)/layout_eco.png

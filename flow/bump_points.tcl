@@ -1,12 +1,13 @@
 # BUMP FEED POINTS FOR SIGN-OFF
-# Prints the [power] sources of signoff/bgu.toml for a 40-um bump array over the core, VDD and VSS in a
-# checkerboard of two rows. Each 16-um pad feeds every M9 strap of its rail beneath it, at three points.
+# Prints the [power] sources of signoff/bgu.toml for a regular 40-um bump array over the block, VDD and VSS in a
+# checkerboard of two rows and nine columns, so that no point of the block is more than 20 um from a bump
+# column. Each 16-um pad feeds every M9 strap of its rail beneath it, at three points.
 read_db $::env(BUMP_DB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set rows {24.28 64.28}
 set columns {}
-for {set x 34.16} {$x < 337.0} {set x [expr {$x + 40.0}]} { lappend columns $x }
+for {set x 14.16} {$x < 341.0} {set x [expr {$x + 40.0}]} { lappend columns $x }
 
 foreach net_name {VDD VSS} parity {0 1} {
   set straps {}

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Picture of a routed GDS with the kit's layer colours, supply layers M8 and M9 hidden."""
+"""Picture of a routed GDS: the signal metals M2 to M7 in the kit's colours."""
 import argparse
 import os
 
 import klayout.db as db
 import klayout.lay as lay
 
-HIDDEN = ("M8", "M9", "V7", "V8", "V9", "Pad")
+COLOURS = {"M2": 0x4363d8, "M3": 0x3cb44b, "M4": 0xe6194b, "M5": 0xf58231, "M6": 0x911eb4, "M7": 0x42d4f4}
 
 
 def main():
@@ -25,13 +25,17 @@ def main():
     for node in view.each_layer():
         words = node.name.split()
         name = words[3] if len(words) > 3 else ""
-        node.visible = name not in HIDDEN
+        node.visible = name in COLOURS and words[-1] == "drawing"
+        if node.visible:
+            node.fill_color = node.frame_color = COLOURS[name]
+            node.dither_pattern = 0
+            node.transparent = True
         shown += node.visible
     if shown == 0:
         raise SystemExit("gds_image: no layer to show")
     view.max_hier()
-    view.zoom_fit()
-    box = view.box()
+    box = view.active_cellview().layout().top_cell().dbbox()
+    view.zoom_box(box)
     height = max(int(args.width * box.height() / box.width()), 200)
     view.save_image(args.png, args.width, height)
     print(f"gds_image: wrote {args.png} ({args.width} x {height})")

@@ -128,8 +128,8 @@ names = ["reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the widest register field is 29 bits, so bits 31:29 of a write belong to no field"
 
 # POWER
-# The feed points stand for a 40-um bump array over the block, VDD and VSS in a checkerboard of two rows and
-# eight columns. Each 16-um pad feeds every M9 strap of its rail beneath it at three points. The lists are
+# The feed points stand for a regular 40-um bump array over the block, VDD and VSS in a checkerboard of two rows
+# and nine columns. Each 16-um pad feeds every M9 strap of its rail beneath it at three points. The lists are
 # printed by flow/bump_points.tcl from the floorplan database.
 [power]
 corner = "SS"                        # the drop limit holds at 0.63 V, as every other requirement
@@ -137,46 +137,50 @@ workload = "test=workload"
 from_ns = "steady_from_ns"           # steady state, chunk 2 to the last chunk
 to_ns = "steady_to_ns"
 sources.VDD = [
-  ["M9", 31.960, 18.28], ["M9", 31.960, 24.28], ["M9", 31.960, 30.28],
-  ["M9", 38.360, 18.28], ["M9", 38.360, 24.28], ["M9", 38.360, 30.28],
-  ["M9", 108.760, 18.28], ["M9", 108.760, 24.28], ["M9", 108.760, 30.28],
-  ["M9", 115.160, 18.28], ["M9", 115.160, 24.28], ["M9", 115.160, 30.28],
-  ["M9", 121.560, 18.28], ["M9", 121.560, 24.28], ["M9", 121.560, 30.28],
-  ["M9", 191.960, 18.28], ["M9", 191.960, 24.28], ["M9", 191.960, 30.28],
-  ["M9", 198.360, 18.28], ["M9", 198.360, 24.28], ["M9", 198.360, 30.28],
-  ["M9", 268.760, 18.28], ["M9", 268.760, 24.28], ["M9", 268.760, 30.28],
-  ["M9", 275.160, 18.28], ["M9", 275.160, 24.28], ["M9", 275.160, 30.28],
-  ["M9", 281.560, 18.28], ["M9", 281.560, 24.28], ["M9", 281.560, 30.28],
-  ["M9", 70.360, 58.28], ["M9", 70.360, 64.28], ["M9", 70.360, 70.28],
-  ["M9", 76.760, 58.28], ["M9", 76.760, 64.28], ["M9", 76.760, 70.28],
-  ["M9", 147.160, 58.28], ["M9", 147.160, 64.28], ["M9", 147.160, 70.28],
-  ["M9", 153.560, 58.28], ["M9", 153.560, 64.28], ["M9", 153.560, 70.28],
-  ["M9", 159.960, 58.28], ["M9", 159.960, 64.28], ["M9", 159.960, 70.28],
-  ["M9", 230.360, 58.28], ["M9", 230.360, 64.28], ["M9", 230.360, 70.28],
-  ["M9", 236.760, 58.28], ["M9", 236.760, 64.28], ["M9", 236.760, 70.28],
-  ["M9", 307.160, 58.28], ["M9", 307.160, 64.28], ["M9", 307.160, 70.28],
-  ["M9", 313.560, 58.28], ["M9", 313.560, 64.28], ["M9", 313.560, 70.28],
-  ["M9", 319.960, 58.28], ["M9", 319.960, 64.28], ["M9", 319.960, 70.28],
+  ["M9", 6.360, 18.28], ["M9", 6.360, 24.28], ["M9", 6.360, 30.28],
+  ["M9", 12.760, 18.28], ["M9", 12.760, 24.28], ["M9", 12.760, 30.28],
+  ["M9", 19.160, 18.28], ["M9", 19.160, 24.28], ["M9", 19.160, 30.28],
+  ["M9", 89.560, 18.28], ["M9", 89.560, 24.28], ["M9", 89.560, 30.28],
+  ["M9", 95.960, 18.28], ["M9", 95.960, 24.28], ["M9", 95.960, 30.28],
+  ["M9", 166.360, 18.28], ["M9", 166.360, 24.28], ["M9", 166.360, 30.28],
+  ["M9", 172.760, 18.28], ["M9", 172.760, 24.28], ["M9", 172.760, 30.28],
+  ["M9", 179.160, 18.28], ["M9", 179.160, 24.28], ["M9", 179.160, 30.28],
+  ["M9", 249.560, 18.28], ["M9", 249.560, 24.28], ["M9", 249.560, 30.28],
+  ["M9", 255.960, 18.28], ["M9", 255.960, 24.28], ["M9", 255.960, 30.28],
+  ["M9", 326.360, 18.28], ["M9", 326.360, 24.28], ["M9", 326.360, 30.28],
+  ["M9", 332.760, 18.28], ["M9", 332.760, 24.28], ["M9", 332.760, 30.28],
+  ["M9", 51.160, 58.28], ["M9", 51.160, 64.28], ["M9", 51.160, 70.28],
+  ["M9", 57.560, 58.28], ["M9", 57.560, 64.28], ["M9", 57.560, 70.28],
+  ["M9", 127.960, 58.28], ["M9", 127.960, 64.28], ["M9", 127.960, 70.28],
+  ["M9", 134.360, 58.28], ["M9", 134.360, 64.28], ["M9", 134.360, 70.28],
+  ["M9", 140.760, 58.28], ["M9", 140.760, 64.28], ["M9", 140.760, 70.28],
+  ["M9", 211.160, 58.28], ["M9", 211.160, 64.28], ["M9", 211.160, 70.28],
+  ["M9", 217.560, 58.28], ["M9", 217.560, 64.28], ["M9", 217.560, 70.28],
+  ["M9", 287.960, 58.28], ["M9", 287.960, 64.28], ["M9", 287.960, 70.28],
+  ["M9", 294.360, 58.28], ["M9", 294.360, 64.28], ["M9", 294.360, 70.28],
+  ["M9", 300.760, 58.28], ["M9", 300.760, 64.28], ["M9", 300.760, 70.28],
 ]
 sources.VSS = [
-  ["M9", 67.160, 18.28], ["M9", 67.160, 24.28], ["M9", 67.160, 30.28],
-  ["M9", 73.560, 18.28], ["M9", 73.560, 24.28], ["M9", 73.560, 30.28],
-  ["M9", 79.960, 18.28], ["M9", 79.960, 24.28], ["M9", 79.960, 30.28],
-  ["M9", 150.360, 18.28], ["M9", 150.360, 24.28], ["M9", 150.360, 30.28],
-  ["M9", 156.760, 18.28], ["M9", 156.760, 24.28], ["M9", 156.760, 30.28],
-  ["M9", 227.160, 18.28], ["M9", 227.160, 24.28], ["M9", 227.160, 30.28],
-  ["M9", 233.560, 18.28], ["M9", 233.560, 24.28], ["M9", 233.560, 30.28],
-  ["M9", 239.960, 18.28], ["M9", 239.960, 24.28], ["M9", 239.960, 30.28],
-  ["M9", 310.360, 18.28], ["M9", 310.360, 24.28], ["M9", 310.360, 30.28],
-  ["M9", 316.760, 18.28], ["M9", 316.760, 24.28], ["M9", 316.760, 30.28],
-  ["M9", 28.760, 58.28], ["M9", 28.760, 64.28], ["M9", 28.760, 70.28],
-  ["M9", 35.160, 58.28], ["M9", 35.160, 64.28], ["M9", 35.160, 70.28],
-  ["M9", 41.560, 58.28], ["M9", 41.560, 64.28], ["M9", 41.560, 70.28],
-  ["M9", 111.960, 58.28], ["M9", 111.960, 64.28], ["M9", 111.960, 70.28],
-  ["M9", 118.360, 58.28], ["M9", 118.360, 64.28], ["M9", 118.360, 70.28],
-  ["M9", 188.760, 58.28], ["M9", 188.760, 64.28], ["M9", 188.760, 70.28],
-  ["M9", 195.160, 58.28], ["M9", 195.160, 64.28], ["M9", 195.160, 70.28],
-  ["M9", 201.560, 58.28], ["M9", 201.560, 64.28], ["M9", 201.560, 70.28],
-  ["M9", 271.960, 58.28], ["M9", 271.960, 64.28], ["M9", 271.960, 70.28],
-  ["M9", 278.360, 58.28], ["M9", 278.360, 64.28], ["M9", 278.360, 70.28],
+  ["M9", 47.960, 18.28], ["M9", 47.960, 24.28], ["M9", 47.960, 30.28],
+  ["M9", 54.360, 18.28], ["M9", 54.360, 24.28], ["M9", 54.360, 30.28],
+  ["M9", 60.760, 18.28], ["M9", 60.760, 24.28], ["M9", 60.760, 30.28],
+  ["M9", 131.160, 18.28], ["M9", 131.160, 24.28], ["M9", 131.160, 30.28],
+  ["M9", 137.560, 18.28], ["M9", 137.560, 24.28], ["M9", 137.560, 30.28],
+  ["M9", 207.960, 18.28], ["M9", 207.960, 24.28], ["M9", 207.960, 30.28],
+  ["M9", 214.360, 18.28], ["M9", 214.360, 24.28], ["M9", 214.360, 30.28],
+  ["M9", 220.760, 18.28], ["M9", 220.760, 24.28], ["M9", 220.760, 30.28],
+  ["M9", 291.160, 18.28], ["M9", 291.160, 24.28], ["M9", 291.160, 30.28],
+  ["M9", 297.560, 18.28], ["M9", 297.560, 24.28], ["M9", 297.560, 30.28],
+  ["M9", 9.560, 58.28], ["M9", 9.560, 64.28], ["M9", 9.560, 70.28],
+  ["M9", 15.960, 58.28], ["M9", 15.960, 64.28], ["M9", 15.960, 70.28],
+  ["M9", 86.360, 58.28], ["M9", 86.360, 64.28], ["M9", 86.360, 70.28],
+  ["M9", 92.760, 58.28], ["M9", 92.760, 64.28], ["M9", 92.760, 70.28],
+  ["M9", 99.160, 58.28], ["M9", 99.160, 64.28], ["M9", 99.160, 70.28],
+  ["M9", 169.560, 58.28], ["M9", 169.560, 64.28], ["M9", 169.560, 70.28],
+  ["M9", 175.960, 58.28], ["M9", 175.960, 64.28], ["M9", 175.960, 70.28],
+  ["M9", 246.360, 58.28], ["M9", 246.360, 64.28], ["M9", 246.360, 70.28],
+  ["M9", 252.760, 58.28], ["M9", 252.760, 64.28], ["M9", 252.760, 70.28],
+  ["M9", 259.160, 58.28], ["M9", 259.160, 64.28], ["M9", 259.160, 70.28],
+  ["M9", 329.560, 58.28], ["M9", 329.560, 64.28], ["M9", 329.560, 70.28],
+  ["M9", 335.960, 58.28], ["M9", 335.960, 64.28], ["M9", 335.960, 70.28],
 ]
