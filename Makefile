@@ -134,6 +134,8 @@ final: $(STAMPS)/final.done
 
 # ECO ON THE ROUTED DATABASE
 # The ECO writes the fill stage of a variant of its own, and the stock final report and GDS follow from there.
+# Its detailed route fails as it stands (runs/12_eco_attempt.rst), so make signoff and make views take the
+# final database.
 ECO_VARIANT := $(VARIANT)_eco
 ECO_RESULTS := $(WORK)/results/asap7/bgu/$(ECO_VARIANT)
 ECO_SETUP_MARGIN ?= 0

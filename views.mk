@@ -1,12 +1,12 @@
 # HAND-OFF VIEWS
-# From the final database after the timing ECO by default. VIEW_DB and VIEW_OUT point the views at another
-# database, read only, and VIEW_PARASITICS = placement gives early views of a database that is not routed yet.
-VIEW_DB ?= $(ECO_RESULTS)/6_final.odb
+# From the final database by default. VIEW_DB and VIEW_OUT point the views at another database, read only, and
+# VIEW_PARASITICS = placement gives early views of a database that is not routed yet.
+VIEW_DB ?= $(RESULTS)/6_final.odb
 VIEW_GDS ?= $(basename $(VIEW_DB)).gds
 VIEW_OUT ?= $(BGU_ROOT)/build/views
 VIEW_STAMPS = $(VIEW_OUT)/stamps
 VIEW_LOGS = $(VIEW_OUT)/logs
-VIEW_FLOW = $(if $(filter $(abspath $(ECO_RESULTS)/6_final.odb),$(abspath $(VIEW_DB))),$(STAMPS)/eco.done)
+VIEW_FLOW = $(if $(filter $(abspath $(RESULTS)/6_final.odb),$(abspath $(VIEW_DB))),$(STAMPS)/final.done)
 VIEW_PARASITICS ?= extract
 OPENROAD = openroad -no_init -no_splash -exit
 
@@ -66,7 +66,7 @@ $(VIEW_OUT)/bgu_%.lib $(VIEW_OUT)/bgu_%.spef: $(VIEW_STAMPS)/timing_%.in
 # SIGN-OFF
 # Every step runs even when an earlier one fails. A step that fails with a row in signoff/pending stays open.
 CHECK_DIR = $(BGU_ROOT)/build/own_checks
-FINAL_DB = $(ECO_RESULTS)/6_final.odb
+FINAL_DB = $(RESULTS)/6_final.odb
 FINAL_DEF = $(CHECK_DIR)/6_final.def
 
 final-def:
@@ -79,8 +79,8 @@ SUBMAKE = $(MAKE) --no-print-directory
 
 signoff:
 	$(PYTHON) scripts/signoff_steps.py --logs $(CHECK_DIR)/logs --pending signoff/pending \
-		"final=$(SUBMAKE) eco" \
-		"signoff=signoff run signoff/bgu.toml -D variant=$(ECO_VARIANT) -j 8 --out build/signoff/bgu" \
+		"final=$(SUBMAKE) final" \
+		"signoff=signoff run signoff/bgu.toml -D variant=$(VARIANT) -j 8 --out build/signoff/bgu" \
 		"scan_shift=$(PYTHON) scripts/scan_shift.py --odb $(FINAL_DB) --build $(CHECK_DIR)/scan" \
 		"reset_xcheck=$(PYTHON) scripts/reset_xcheck.py --build $(CHECK_DIR)/xcheck" \
 		"final_def=$(SUBMAKE) final-def" \

@@ -27,7 +27,7 @@ Outline and pins
      - VDD and VSS, M9 straps 1.6 um wide, a strap of each every 6.4 um, over
        the whole core
    * - obstructions
-     - every layer from M1 to M9 over the core
+     - every layer from M1 to M9 over the block
 
 .. list-table::
    :header-rows: 1

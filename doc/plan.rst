@@ -769,7 +769,10 @@ the placed database (3 mW a macro and 20 mW over the cells by area, at 0.7 V)
 gave a worst drop of 35.2 mV (5.0%) on VDD from those feed points, most of it in
 spreading the current from a bump along M9 and M8. M8 and M9 carry no signals,
 so their straps now come every 6.4 um, which brought the same estimate to
-10.4 mV (1.5%). Sign-off measures the drop on the routed database at SS.
+10.4 mV (1.5%). Sign-off measures the drop on the routed database at SS, with
+the workload's power. On run 14 it read 2.52% on VDD and 3.40% on VSS, both
+worst at the SRAMs of the west end, where chunk buffer 0 in the south-west
+corner lies 44 um or more from the nearest VSS bump.
 
 The block is flat, with one level of sign-off, so flat timing across a hierarchy
 does not apply to it, and the whole 3% is its own.

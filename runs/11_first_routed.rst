@@ -6,7 +6,19 @@ every 6.4 um) from the synthesized netlist to GDS on 8 threads, and
 ``signoff run signoff/bgu.toml -D variant=grid`` (configuration of commit
 f18216f) judged the result in ``func`` and ``shift`` at SS, TT and FF.
 
-Global route had no overflow. The flow's repair at global route found 2 setup
+Global route had no overflow, so the congestion map has no congested tile. Its
+usage by layer::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              585242        213929           36.55%             0 /  0 /  0
+    M3              779890        202693           25.99%             0 /  0 /  0
+    M4              603735        118484           19.63%             0 /  0 /  0
+    M5              657072         38602            5.87%             0 /  0 /  0
+    M6              491679         88677           18.04%             0 /  0 /  0
+    M7              495981          1492            0.30%             0 /  0 /  0
+    Total          3613599        663877           18.37%             0 /  0 /  0
+
+``runs/layout_routed.png`` shows the routed block's cells by unit. The flow's repair at global route found 2 setup
 endpoints and 456 hold endpoints, and added 531 hold buffers. Detailed route
 converged in the first iterations and then held one violation to the end of its
 64 iterations::
@@ -58,7 +70,13 @@ rather than a new run: a BUFx12 at the far sinks of any leaf over 55 ps, slew
 repair with a 5% margin, hold and setup repair at no margin, and a new route of
 the nets with the router's violation. The feed points now stand for a regular
 40-um array over the whole block, nine columns from x = 14 um, so that no point
-is more than 20 um from a bump column.
+is more than 20 um from a bump column (commit 458aa49).
+
+A second whole run on the same database with those feed points and
+``--record`` (which wrote ``runs/signoff.csv``) gave the same verdict and
+figures, with the drop now at VDD 2.52% (at bank 0) and VSS 3.40% (at chunk
+buffer 0), and the same three other failures. The chunk buffer in the
+south-west corner is 44 um or more from the nearest VSS bump of the array.
 
 Run time on 8 threads, with a second flow sharing the machine for parts of it:
 placement 6 min, tree 9 min, global route 15 min, detailed route 118 min,

@@ -121,3 +121,39 @@ each run that decided something is beside this table.
      - 0
      - not run
      - 15,081 (53%)
+   * - 12
+     - as 11, scripted tree, SRAM clock pins on the nearest leaf
+     - clock tree and hold repair
+     - no violation after the tree (flow, placement parasitics)
+     - 0
+     - repaired, 2,475 hold buffers
+     -
+     -
+     -
+   * - 13
+     - as 12, a BUFx12 for each SRAM clock
+     - detailed route, stopped in favour of run 14
+     - 2 endpoints repaired at global route
+     - 
+     - repaired, 2,655 + 824 hold buffers
+     - 0
+     - not reached
+     -
+   * - 14
+     - as 13, M8 and M9 straps every 6.4 um (commit 4d3b460)
+     - GDS, whole sign-off run
+     - +0.46 at sign-off
+     - 0
+     - +1.08 at sign-off
+     - 0
+     - 1 routing marker; drc passed
+     - 8,307 cells (59,379 cells)
+   * - 15
+     - ECO on run 14 (commit 458aa49): 5 clock buffers, 5 slew buffers, 2 hold buffers
+     - detailed route failed, no global routing in the session (1,914,436 markers)
+     -
+     -
+     -
+     -
+     -
+     -
