@@ -76,11 +76,13 @@ final-def:
 # The steps name make through SUBMAKE, not MAKE, so that make -n lists this recipe instead of running it.
 # The views take the final database as the first step left it, so that a failed flow is not run twice.
 SUBMAKE = $(MAKE) --no-print-directory
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole sign-off run.
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(PYTHON) scripts/signoff_steps.py --logs $(CHECK_DIR)/logs --pending signoff/pending \
 		"final=$(SUBMAKE) final" \
-		"signoff=signoff run signoff/bgu.toml -D variant=$(VARIANT) -j 8 --out build/signoff/bgu" \
+		"signoff=signoff run signoff/bgu.toml -D variant=$(VARIANT) $(SIGNOFF_FLAGS) -j 8 --out build/signoff/bgu" \
 		"signoff_odd_bumps=signoff run signoff/bgu.toml -D variant=$(VARIANT) -D bumps=odd --only power,ir -j 8 --out build/signoff/bgu_odd_bumps" \
 		"signoff_function=signoff run signoff/bgu_function.toml -D variant=$(VARIANT) --only design,bench,gatesim,coverage,mutants -j 8 --out build/signoff/bgu_function" \
 		"scan_shift=$(PYTHON) scripts/scan_shift.py --odb $(FINAL_DB) --build $(CHECK_DIR)/scan" \

@@ -4,8 +4,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_drt.odb 5_route.sdc
 source $::env(FASTROUTE_TCL)
-set ::clock_tree_built 1
-read_sdc $::env(BGU_ROOT)/flow/bgu_flow.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
@@ -26,6 +24,12 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/eco_before.spef
 read_spef -corner slow $results/eco_before.spef
 read_spef -corner fast $results/eco_before.spef
+
+# Port budgets count from the register nearest the mean clock arrival, which moves with the parasitics. With
+# the reference of the tree stage, scan_in[1] read -2.3 ps of hold on run 18's routed database; read again
+# after extraction, -22.0 ps, against sign-off's -24.0 ps.
+set ::clock_tree_built 1
+read_sdc $::env(BGU_ROOT)/flow/bgu_flow.sdc
 report_worst_slack -max
 report_worst_slack -min
 write_def $results/eco_before.def

@@ -95,14 +95,18 @@ foreach net [$block getNets] {
   }
   puts [format "post_cts: %d of %d registers of %s behind %s" [llength $far] [llength $sinks] [$net getName] [$buffer getName]]
 }
-source $::env(BGU_ROOT)/flow/scan_restitch.tcl
 detailed_placement
 
-# TREE REPORT
+# SCAN CHAINS BY LEAF, FROM THE TREE'S ARRIVALS
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(BGU_ROOT)/flow/clock_report.tcl
+source $::env(BGU_ROOT)/flow/scan_restitch.tcl
+detailed_placement
+
+# TREE REPORT
+estimate_parasitics -placement
 clock_report $::env(OWN_REPORTS)/clock_tree.rpt
 
 # TIMING REPAIR AFTER THE TREE

@@ -3,7 +3,27 @@
 # their skew, and such hops took nearly all the hold buffers (runs/13_closure.rst), while hops inside one
 # leaf took none. Each chain keeps its registers, in the same snake, but takes every leaf's registers in one
 # run, at the place where the snake first meets that leaf.
+# The first and last registers of a chain time against the scan ports, whose budgets count from the mean
+# clock arrival. In run 18 the snake began in a leaf clocked 86 ps after the mean, and scan_in[1] missed
+# hold at sign-off by 24 ps. Each chain now begins with the run of its leaf nearest the mean arrival at the
+# slow corner and ends with the next nearest. The caller has built the tree and estimated parasitics.
 set block [ord::get_db_block]
+
+# {register instance name: {clock seconds}} at the slow corner, and each clock's mean
+set arrival {}
+set mean_arrival {}
+dict for {clock pins} [::clock_arrival::latencies] {
+  set times {}
+  dict for {pin corners} $pins {
+    if {![dict exists $corners slow]} continue
+    dict set arrival [[[sta::sta_to_db_pin $pin] getInst] getName] [list $clock [dict get $corners slow]]
+    lappend times [dict get $corners slow]
+  }
+  if {[llength $times]} { dict set mean_arrival $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] }
+}
+if {[dict size $arrival] == 0} {
+  utl::error FLW 912 "scan_restitch: no clock arrival at the slow corner"
+}
 
 # The nets that a register output reaches through repair buffers
 proc buffered_nets {net} {
@@ -50,7 +70,25 @@ for {set chain 0} {$chain < 4} {incr chain} {
   foreach inst $flops {
     dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  set order [concat {*}[dict values $leaves]]
+  set distance {}
+  dict for {leaf insts} $leaves {
+    set sum 0.0
+    foreach inst $insts {
+      set name [$inst getName]
+      if {![dict exists $arrival $name]} { utl::error FLW 913 "scan_restitch: no clock arrival at $name" }
+      lassign [dict get $arrival $name] clock seconds
+      set sum [expr {$sum + $seconds}]
+    }
+    lappend distance [list $leaf [expr {abs($sum / [llength $insts] - [dict get $mean_arrival $clock])}]]
+  }
+  set nearest [lmap pair [lsort -real -index 1 $distance] { lindex $pair 0 }]
+  set head [lindex $nearest 0]
+  set tail [expr {[llength $nearest] > 1 ? [lindex $nearest 1] : ""}]
+  set order [dict get $leaves $head]
+  dict for {leaf insts} $leaves {
+    if {$leaf ne $head && $leaf ne $tail} { lappend order {*}$insts }
+  }
+  if {$tail ne ""} { lappend order {*}[dict get $leaves $tail] }
 
   set previous [[[lindex $flops 0] findITerm SI] getNet]
   foreach inst $order {
@@ -63,5 +101,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
   $buffer_input disconnect
   $buffer_input connect $previous
   $out_buffer setLocation {*}[[lindex $order end] getLocation]
-  puts "scan_restitch: chain $chain has [llength $order] flops in [dict size $leaves] leaf runs"
+  puts [format "scan_restitch: chain %d has %d flops in %d leaf runs, from %s to %s, %.1f and %.1f ps from the mean" \
+    $chain [llength $order] [dict size $leaves] $head $tail [expr {1e12 * [lindex $distance [lsearch -exact -index 0 $distance $head] 1]}] \
+    [expr {$tail eq "" ? 0.0 : 1e12 * [lindex $distance [lsearch -exact -index 0 $distance $tail] 1]}]]
 }

@@ -38,12 +38,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# Scan ports are idle in func, so they get a tenth of the clk period outside.
+# Scan ports are idle in func, so they get a tenth of their clock's period outside: 94 ps for chains 0 to 2 on
+# clk and 500 ps for chain 3 on reg_clk, as constraints/bgu_func.sdc sets them.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.094]
-output_ns = [0.0, 0.094]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
 
 # Shift mode: the tester gets 4 ns of each 10-ns shift cycle on either side.
 [[timing.port]]
