@@ -94,7 +94,8 @@ signoff:
 		"slvt_share=$(PYTHON) scripts/slvt_share.py $(FINAL_DEF)" \
 		"slice_bands=$(PYTHON) scripts/slice_bands.py $(FINAL_DEF)" \
 		"views=$(SUBMAKE) -j3 views VIEW_FLOW=" \
-		"views_check=$(SUBMAKE) views-check"
+		"views_check=$(SUBMAKE) views-check" \
+		"reset_ports=$(SUBMAKE) reset-ports"
 
 # VIEW CHECK
 # The views are checked as they stand, so that the check never starts the flow. A missing view fails.
@@ -103,3 +104,13 @@ views-check:
 	mkdir -p $(VIEW_LOGS)
 	$(PYTHON) scripts/check_views.py --views $(VIEW_OUT) --db $(abspath $(VIEW_DB)) --platform $(PLATFORM_DIR) \
 		--libs "$(call corner_libs,SS)" --build $(VIEW_OUT)/check 2>&1 | tee $(VIEW_LOGS)/check.log
+
+# RESET AT THE HANDSHAKE OUTPUTS
+# Slack at SS from the core reset synchronizer to the four outputs that the interface holds low in reset.
+RESET_PORT_SLACK_PS ?= 10
+.PHONY: reset-ports
+reset-ports:
+	mkdir -p $(VIEW_LOGS)
+	env BGU_ROOT=$(BGU_ROOT) VIEW_DB=$(abspath $(VIEW_DB)) VIEW_SPEF=$(VIEW_OUT)/bgu_slow.spef VIEW_PLATFORM=$(PLATFORM_DIR) \
+		VIEW_LIBS="$(call corner_libs,SS)" RESET_PORT_SLACK_PS=$(RESET_PORT_SLACK_PS) \
+		$(OPENROAD) flow/reset_ports.tcl 2>&1 | tee $(VIEW_LOGS)/reset_ports.log

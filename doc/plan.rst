@@ -543,6 +543,13 @@ scripts around the tree builder:
 * After the tree the constraints are read again with ``clock_tree_built``, so
   the port budgets count from the built tree's mean arrival, and then setup and
   hold are repaired. Hold repair may use the HB delay cells from then on.
+* The port budgets count from the register nearest the mean arrival, chosen
+  when the constraints are read. Chosen on placement parasitics at the tree, it
+  stood about 20 ps off the routed mean in run 18: on that routed database
+  ``scan_in[1]`` read -2.3 ps of hold with the tree's choice and -22.0 ps with
+  the constraints read again after extraction, against -24.0 ps at sign-off.
+  The global route stage's timing repair (``flow/grt_reference.tcl``) and the
+  ECO therefore read the constraints again on their own parasitics.
 
 ``flow/clock_report.tcl`` reports the insertion delay and skew of each clock at
 each corner, the spread of the port registers around the mean arrival, which
@@ -629,6 +636,15 @@ same registers in the same snake order, but takes each leaf's registers in one
 run, where the snake first meets that leaf. The chains then have 294, 288, 286
 and 8 leaf runs, and the tree's hold repair fell from 4,862 endpoints (2,655
 buffers) to 2,089 endpoints (2,220 buffers).
+
+The first register of a chain times against ``scan_in`` and the last against
+``scan_out``, whose budgets count from the mean clock arrival. In run 18 chain 1
+began in a leaf clocked 86 ps after the mean, and ``scan_in[1]`` missed hold at
+sign-off by 24 ps. The restitch therefore runs once the tree has been estimated,
+and each chain begins with the run of the leaf whose mean arrival at the slow
+corner is nearest its clock's mean, and ends with the next nearest. On run 18's
+placement these leaves stand 0.0 to 1.3 ps from the mean, and the tree's hold
+repair took 1,961 endpoints (2,102 buffers).
 
 Floorplan
 ---------
@@ -947,14 +963,22 @@ ECO
 ~~~
 
 The ECO stage (``flow/eco.tcl``) runs between route and final on the router's
-database. The routed database keeps no global routing, so the ECO first reads
-back the guides of the global route stage. It extracts parasitics and repairs
-slew, capacitance, setup and hold against them with the margins above, after
-giving a BUFx12 to the registers of any clock leaf over 55 ps. Only new and
-resized cells move. It reroutes only the nets whose pins changed and those with
-router markers, and fails if it leaves more markers than the router did. With
-nothing to repair it passes the routed database on unchanged.
-``scripts/eco_wiring.py`` then compares each net's wiring before and after.
+database, which keeps the global route's guides. It extracts parasitics, reads
+the constraints again on them, and repairs slew, capacitance, setup and hold
+with the margins above, after giving a BUFx12 to the registers whose clock pin
+slew is over 70 ps at SS. Only new and resized cells move. With nothing to
+repair it passes the routed database on unchanged, and the final stage goes on
+from the router's wiring.
+
+With edits, the detailed router cannot route only the changed nets on this
+block. Run 18's ECO kept every other net's wires, and the router reported
+698,636 markers at 40% of its first pass. The same database with the wires of
+only the six changed nets removed gave 698,576 markers at 30%, so the markers do
+not come from the changed nets. The ECO therefore removes every signal net's
+wires and routes again from the guides, which costs a whole detailed route
+(about 1 h 45 min), and fails if it leaves more markers than the router did.
+``scripts/eco_wiring.py`` then compares each net's wiring before and after. The
+flow's margins aim to leave the ECO nothing to do.
 
 Power grid
 ----------
