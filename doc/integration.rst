@@ -381,7 +381,9 @@ Placement stitches each chain as a snake through 20-um columns
 restitches every chain with the same flops but takes each clock leaf's flops in
 one run, where the snake first meets that leaf. The order of flops in a chain
 therefore follows the leaves of the tree, and it changes whenever the tree is
-built again. Run 14 predates the restitch, and any change to the netlist moves
+built again. Each chain begins and ends in the leaves nearest the mean clock
+arrival, and a scan input that would meet its first flop directly gets a BUFx2
+at the port. Run 14 predates the restitch, and any change to the netlist moves
 the counts as well. The chains are given only by the final netlist (``bgu.v``
 from ``make views``), and the chip's ATPG must read them from there. The RTL
 ties ``scan_out`` low and leaves ``scan_in`` unused.
@@ -414,9 +416,9 @@ item:
 * The promise that the four handshake outputs are low by the third ``clk`` edge
   after ``rst_n`` falls rests on about 87 ps from clear to output in the reset
   synchronizer, taken from the kit library, which no timer checks, and on 10 ps
-  of slack on the paths from ``u_core_reset_sync`` to the four ports, which the
-  run records do not yet show. No gate-level simulation with delays of a fall
-  just before an edge has been run. The minimum reset pulse of 30 to 40 ps is
+  of slack on the paths from ``u_core_reset_sync`` to the four ports, which run
+  22 meets with +124.4 ps at SS (``make reset-ports``). No gate-level
+  simulation with delays of a fall just before an edge has been run. The minimum reset pulse of 30 to 40 ps is
   likewise taken from the kit library and not checked.
 * Run 14 met hold by 1.08 ps in the block alone. The plan expects hold paths
   inside the block to read 4 to 6 ps worse in flat timing of a top level, and

@@ -556,6 +556,12 @@ each corner, the spread of the port registers around the mean arrival, which
 sign-off holds to 5% of the period or 30 ps, and each leaf's worst clock-pin
 slew per corner against the 60-ps limit.
 
+The report is made on placement parasitics, with clock wires taken as M5. The
+routed tree differs by tens of picoseconds. In run 22 the report put the port
+registers of ``clk`` at -12.4 to +18.1 ps about a mean of 371.5 ps at SS, and
+sign-off read a mean of 349.7 ps and a spread of 50.8 ps, over the 46.9-ps
+limit. The spread is not yet judged after global or detailed route.
+
 Core reset at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -588,7 +594,9 @@ clear arrives one period later at the latest, at edge n + 1. From there the port
 fall as they would after a clock edge at the synchronizer, about 10 ps later,
 so a receiver that meets the port budget sees them low at edge n + 2, the third
 edge counted from the fall. This needs the paths from ``u_core_reset_sync`` to
-the four ports to keep 10 ps of slack, which the run records do not yet show.
+the four ports to keep 10 ps of slack. ``make reset-ports`` times them at SS on
+the final database and fails below 10 ps. Run 22 gave +124.4 ps (``bev_valid``)
+to +135.3 ps.
 
 The synchronizer stays clear while ``rst_n`` is low and releases on the second
 edge after the rise, so the ports stay low until the core has left reset. This
@@ -645,6 +653,15 @@ and each chain begins with the run of the leaf whose mean arrival at the slow
 corner is nearest its clock's mean, and ends with the next nearest. On run 18's
 placement these leaves stand 0.0 to 1.3 ps from the mean, and the tree's hold
 repair took 1,961 endpoints (2,102 buffers).
+
+The stitch takes each ``scan_in`` straight to its first flop. Sign-off wants a
+cell between every port and its logic, and in run 22 the new head of chain 1 had
+none: run 18's hold buffer on that port had gone with the old head, and the
+port's hold path had no cell delay at all. The restitch therefore puts a BUFx2
+at each scan input that meets its first flop directly. Once routed, the head
+leaf of chain 1 was clocked 45 ps after the port reference, where the tree
+stage's estimate put it at the mean, so the head's hold still rests on the
+repair after the tree and at global route.
 
 Floorplan
 ---------

@@ -90,6 +90,26 @@ for {set chain 0} {$chain < 4} {incr chain} {
   }
   if {$tail ne ""} { lappend order {*}[dict get $leaves $tail] }
 
+  # Port buffer
+  # The stitch takes scan_in straight to the first flop. Sign-off wants a cell between a port and its logic,
+  # and without one the port's hold path has no cell delay at all (scan_in[1], run 22).
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$port getNet]
+  if {[[[lindex $flops 0] findITerm SI] getNet] eq $port_net} {
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$chain"]
+    set buffered [odb::dbNet_create $block "scan_in_buffer_${chain}_net"]
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$port_buffer findITerm A] connect $port_net
+    [$port_buffer findITerm Y] connect $buffered
+    set box [$port getBBox]
+    $port_buffer setLocation [$box xMin] [$box yMin]
+    $port_buffer setPlacementStatus PLACED
+    puts "scan_restitch: scan_in\[$chain\] buffered by [$port_buffer getName]"
+  }
+
   set previous [[[lindex $flops 0] findITerm SI] getNet]
   foreach inst $order {
     set scan_input [$inst findITerm SI]

@@ -184,3 +184,48 @@ each run that decided something is beside this table.
      - 0
      - 0 routing markers; drc and lvs passed
      - 8,099 (56,934 cells)
+   * - 19
+     - ECO on run 18's router database with a 12-ps hold margin, wires of the 6 changed nets removed
+     - detailed route stopped at 30% of its first pass (698,576 markers)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 20
+     - run 18's routed database timed with the port reference chosen at the tree and again after extraction
+     - timing only
+     -
+     -
+     - ``scan_in[1]`` -2.3 with the tree's reference, -22.0 with the new one
+     -
+     -
+     -
+   * - 21
+     - run 18's placement, chains from the leaf nearest the mean, constraints read again at global route (commit 1bd0bc4)
+     - global route
+     - +10.1 after repair
+     -
+     - 1,961 endpoints at the tree (2,102 buffers); 255 at global route (404 buffers)
+     - 0
+     -
+     -
+   * - 22
+     - ``make signoff`` from a clean checkout of commit 1bd0bc4
+     - routed; ECO routing again; final and sign-off by hand on the router's database
+     - +2.5 at sign-off
+     - 0
+     - -16.2 at sign-off, ``scan_in[1]`` with no port buffer
+     - 0
+     - 0 routing markers; drc and lvs passed; port skew 50.8 ps
+     - 8,122 (57,243 cells)
+   * - 23
+     - run 22's flow with a buffer on each bare scan input, from run 18's placement
+     - global route
+     - +10.3 after repair
+     -
+     - 211 endpoints at global route (318 buffers)
+     - 0
+     -
+     -

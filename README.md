@@ -9,48 +9,53 @@ kit SRAM macros.
 
 ![Routed layout, cells coloured by unit](runs/layout_routed.png)
 
-The block has been taken from RTL to GDS and through a whole sign-off run in
-both modes at every corner (run 18). It is not signed off: with the rows of
-`signoff/pending`, the verdict on that database is SIGNOFF OPEN. Three items
-stand open. One scan port path misses hold by 24 ps, because the ECO that would
-mend it cannot yet route without routing the whole block again. The bench run
-of a dense chunk after a short one misses the rate (37.7 cycles x lanes against
-32), a limit of the required ROB organisation that one RTL change narrowed but
-did not close. The abstract LEF leaves a 1.95-um strip on the east edge without
-obstructions.
+The block has been taken from RTL to GDS and through whole sign-off runs in
+both modes at every corner (runs 18 and 22). It is not signed off, and release
+1.0 has not been cut. On run 22, the latest, sign-off reads SIGNOFF FAIL with the
+rows of `signoff/pending` open. Three failures were new in run 22 and are now
+listed there. `scan_in[1]` meets the first flop of its chain with no buffer
+between, which also leaves that path 16.2 ps short of hold. The port registers of
+`clk` spread 50.8 ps about the mean arrival at SS against 46.9 ps. The worst
+setup path reads +2.5 ps against run 18's recorded +28.2 ps. The bench run of a
+dense chunk after a short one misses the rate (37.7 cycles x lanes against 32),
+a limit of the required ROB organisation that one RTL change narrowed but did not
+close.
 
 ## Targets and measured results
 
-Layout, timing and power figures are from run 18 of `runs/runs.rst`: `make
-signoff` from a clean checkout of commit 82aea95, which builds the block from
-the RTL and runs `signoff run signoff/bgu.toml` with the default settings, with
-extracted parasitics, 5% OCV and the specification's uncertainty. The project's
-own checks (SLVT share, lane bands, scan shift, reset X check) ran on the same
-final database. SRAM timing and power rest on typical-only views and are
-estimates.
+Layout, timing and power figures are from run 22 of `runs/runs.rst`: `make
+signoff` from a clean checkout of commit 1bd0bc4, with the default settings.
+Its ECO found edits and is routing the block again, so the final stage and
+`signoff run signoff/bgu.toml` ran on the router's database (`-D
+variant=pre_eco`, the same files), with extracted parasitics, 5% OCV and the
+specification's uncertainty. SRAM timing and power rest on typical-only views
+and are estimates. Figures marked run 18 come from the sign-off of run 18 (commit
+82aea95), the last run whose project checks all ran on one database.
 
-| target | specification | measured, run 18 | state |
+| target | specification | measured | state |
 |---|---|---|---|
 | throughput, cycles per entry x lanes | at most 32 | 32.0 on workload, uneven, sparse, one_per_cell and grouped_empty; 37.7 on alternating | open, listed miss |
-| bench runs on RTL and netlists | all pass | 11 of 12 on RTL; gate-level 22 of 22 on the synthesized and final netlists without alternating | open, alternating |
-| line and branch coverage | 90% each | 100% and 99.1% (bench without alternating) | met, in CI |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (bench without alternating) | met, in CI |
-| setup slack, func and shift | not negative | +28.2 ps at SS | met |
-| hold slack, func and shift | not negative | -24.0 ps at SS, -18.1 ps at FF, 1 of 18,304 endpoints (`scan_in[1]`) | open |
-| clock pin slew at TT | at most 60 ps | 32.6 ps | met |
-| port registers around the mean arrival | 5% of the period or 30 ps | 41.9 ps at SS (limit 46.9) | met |
-| slew, capacitance, fanout | Liberty's limits | no violation | met |
-| routing, DRC, LVS | no marker | no routing marker; drc and lvs passed | met |
-| static IR drop per rail, both bump phases | at most 3% | even VDD 1.77%, VSS 2.38%; odd VDD 2.57%, VSS 1.90% | met |
-| power on the workload, SS | none set | 89.3 mW | recorded |
+| bench runs on RTL and netlists | all pass | 15 of 16 bench items on RTL; gate-level 22 of 24, all but alternating, on the synthesized and final netlists (run 22) | open, alternating |
+| line and branch coverage | 90% each | 100% and 99.1% (bench without alternating, run 18) | met, in CI |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (bench without alternating, run 18) | met, in CI |
+| setup slack, func and shift | not negative | +2.5 ps at SS (run 22), against +28.2 ps recorded (run 18) | met; record check fails |
+| hold slack, func and shift | not negative | -16.2 ps at SS, -1.9 ps at TT, +3.3 ps at FF, 1 of 18,304 endpoints (`scan_in[1]`, run 22) | open |
+| port buffers | a cell between each port and its logic | `scan_in[1]` meets its flop directly (run 22) | open |
+| port registers around the mean arrival | 5% of the period or 30 ps | 50.8 ps at SS (limit 46.9), 50 of 683 registers over (run 22); 41.9 ps in run 18 | open |
+| clock pin slew at TT | at most 60 ps | passed (run 22); 32.6 ps in run 18 | met |
+| slew, capacitance, fanout | Liberty's limits | no violation (run 22) | met |
+| routing, DRC, LVS | no marker | no routing marker; drc and lvs passed (run 22) | met |
+| static IR drop per rail, both bump phases | at most 3% | even VDD 1.77%, VSS 2.38% (run 22); odd VDD 2.57%, VSS 1.90% (run 18) | met |
+| power on the workload, SS | none set | 89.3 mW (run 22) | recorded |
 | starting utilization and die | 53% at 4:1, die at most 30,224 um2 | 53.0% at RTL freeze, core 336.96 x 84.24 um, die 30,223.8 um2 | met, outline frozen |
-| cells | about 50,000 placed | 54,020 synthesized, 56,934 in the final database | see doc/plan.rst |
-| SLVT share | at most 35% | 10.9% | met |
-| lane registers in their band | at least 98% | 1,028 of 1,028 after detailed placement and after routing | met |
-| scan chains shift on the final netlist | every chain | 4 of 4 (2,810, 2,810, 2,809 and 74 flops) | met |
-| reset X check on the final netlist | no unknown control output | none, with the kit's cell models | met |
-| hand-off views against the block | every item | all but one: the LEF's obstructions stop 1.95 um short of the east edge | open |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN (hold, alternating) | open |
+| cells | about 50,000 placed | 54,020 synthesized; cell area 8,121.8 um2 (run 22) | see doc/plan.rst |
+| SLVT share | at most 35% | 10.9% (run 18) | met |
+| lane registers in their band | at least 98% | 1,028 of 1,028 after detailed placement and after routing (run 18) | met |
+| scan chains shift on the final netlist | every chain | 4 of 4 (run 18) | met |
+| reset X check on the final netlist | no unknown control output | none, with the kit's cell models (run 18) | met |
+| reset to the handshake outputs | 10 ps of slack for the third-edge promise | +124.4 to +135.3 ps at SS (run 22) | met |
+| hand-off views against the block | every item | every item passes, LEF obstructions over the whole outline (run 22) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 22 (electrical, clocks, record; hold and alternating open) | open |
 
 ## RTL freeze
 
@@ -90,18 +95,20 @@ SIGNOFF PASS from `signoff` signs the block off.
 | `make ci` | the test command: model and script tests, the reset X check, `signoff run --only lock,design,bench,mutants,coverage` on `signoff/bgu.toml` and on `signoff/bgu_function.toml`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow up to each stage, to GDS at `final`; each stage reruns only when the content of its inputs changes |
 | `make views`, `make views-check` | the hand-off views from the final database into `build/views/` (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists and SDC, doc/integration.rst), and their check against the routed block with a wrapper timed from LEF and Liberty |
-| `make signoff` | everything above from the RTL, then `signoff run` (both bump phases), the function checks of `bgu_function.toml` with gate-level simulation, the scan shift and reset X checks, the layout checks on the final database, the views and their check; every step runs and a summary follows |
+| `make signoff` | everything above from the RTL, then `signoff run` (both bump phases), the function checks of `bgu_function.toml` with gate-level simulation, the scan shift and reset X checks, the layout checks on the final database, the views and their check, and the reset-to-port slack; every step runs and a summary follows |
 | `make grt`, `make drt-trial` | a trial global route of the placed design and a detailed route of the macro nets |
 | `make checks`, `make scan-shift` | the project's own checks and the scan shift on the placed database |
+| `make reset-ports` | the slack at SS from the core reset synchronizer to the four handshake outputs, on the final database with the views' parasitics |
 
-`make signoff` from a clean checkout (run 18, 8 threads) built the block from the
-RTL to the end of detailed route in 2 h 26 min, 1 h 43 min of it in detailed
-route. Its ECO then had to be stopped, because the detailed router routed every
-net a second time, so it did not finish in one piece (`runs/13_closure.rst`). By
-hand on the same database, the final stage took about 10 min, `signoff run`
-26 min, the odd bump phase 11 min, the function checks 7 min, the scan shift 6
-min and the views and their check about 7 min. A clean CI run takes about 15
-minutes. Build results go to `build/`, which is not committed.
+`make signoff` from a clean checkout of commit 1bd0bc4 (run 22, 8 threads)
+built the block from the RTL to the end of detailed route in 2 h 28 min, 1 h 50
+min of it in detailed route. Its ECO then found one setup endpoint under its
+5-ps margin and one hold miss on extracted parasitics, made two edits, and began
+routing every signal net again, which takes another whole detailed route. The
+final stage and sign-off on the router's database were run by hand beside it:
+the final stage took about 15 min, `signoff run` 32 min and the views with their
+check about 10 min. A clean CI run takes about 19 minutes. Build results go to
+`build/`, which is not committed.
 
 `signoff/bgu_function.toml` is `signoff/bgu.toml` with the bench of
 `signoff/design_function.json`, which leaves out `test=alternating`. While that
@@ -110,27 +117,34 @@ mutants on the full bench, so these are judged on the other eleven runs there.
 
 ## Open items
 
-- Hold: one endpoint, `scan_in[1]` to the first register of chain 1, at -24.0 ps
-  (SS) in both modes. The restitch by clock leaf put a late-clocked register
-  (408 ps against the ports' 322-ps reference) at the head of chain 1, and the
-  flow's global-route parasitics saw the path inside its margin.
-- ECO: `flow/eco.tcl` reads the global route back, repairs against extracted
-  parasitics and fails if it leaves more router markers than it found, but the
-  detailed router has no incremental mode. Run 18's ECO routed every net over
-  its own wires (698,636 markers at 30% of its first pass) and was stopped. The
-  script now destroys every signal wire and routes again from the global route;
-  that takes a whole detailed route (about 1 h 45 min) and has not run. It is
-  part of `make signoff`.
+- Hold and port buffer: `scan_in[1]` reaches the head of chain 1
+  (`g_lane[1].u_lane/product[39]`) with no cell between, and misses hold by
+  16.2 ps at SS in run 22. The restitch now starts each chain at the leaf
+  nearest the mean arrival, which stood 0.0 ps off on the tree stage's estimate
+  but 45 ps after the port reference once routed, and run 18's hold buffer on
+  that port went with the old head. `flow/scan_restitch.tcl` now buffers every
+  scan input that meets its first flop directly; that has been run through
+  global route only (run 23).
+- Port skew: the port registers of `clk` spread 50.8 ps about the mean arrival at
+  SS (limit 46.9) in run 22, against 41.9 ps in run 18 and -12.4 to +18.1 ps on
+  the tree stage's estimate. The routed tree moves from its estimate by tens of
+  picoseconds, and the flow does not judge port skew after routing.
+- Setup margin: +2.5 ps at SS (run 22), on `mem_rvalid` to `u_fetch/mem_araddr`,
+  port paths that move with the port registers' clock. The record check fails
+  against run 18's +28.2 ps, and `runs/signoff.csv` keeps run 18.
+- ECO: with edits, the detailed router cannot keep the other nets' wires. Run 19
+  removed only the six changed nets' wires and still read 698,576 markers at 30%
+  of the first pass, so `flow/eco.tcl` routes every signal net again, a whole
+  detailed route. Run 22's ECO is the first to run that way.
 - Rate: `test=alternating` (64-entry chunks of one entry per cell between
   16-entry chunks) measures 9.43 cycles per entry against 8. Writeback must read
   the dense chunk's 64 cells in grid order from one single-port macro, and the
   next dense chunk's first tile names cells over the whole grid. The ROB now
   hands buffers over cell by cell (commit d29b0e7), which took the run from 9.65
   to 9.43; a variant with cells in grid order measures 8.08 (doc/plan.rst). One
-  attempt was made. While the run misses, the sign-off tool runs no gate-level
-  simulation, coverage or mutants on the full bench (pending rows), and these
-  are judged on `signoff/bgu_function.toml`.
-- Views: the abstract LEF leaves the 1.95-um east margin without obstructions.
+  attempt was made, not three. While the run misses, the sign-off tool runs no
+  gate-level simulation, coverage or mutants on the full bench (pending rows),
+  and these are judged on `signoff/bgu_function.toml`.
 - LANES is 4, the nearest to the planned 50,000 cells. The requirement's eight
   lane bands become four, one per lane.
 - The static drop is judged from feed points that stand for an assumed bump
@@ -138,8 +152,6 @@ mutants on the full bench, so these are judged on the other eleven runs there.
   checked again.
 - The SRAMs have typical views only, so every timing and power figure that
   touches them is an estimate. drc ran on the windows that the command draws.
-- The scan port budgets of chain 3 differ between `constraints/bgu_func.sdc`
-  (0.5 ns) and `signoff/bgu_base.toml` (0.094 ns for every scan port).
 
 ## Mutants
 
