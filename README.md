@@ -7,7 +7,7 @@ and sends one 256-bit beat of INT8 results per BEV grid cell over valid/ready. I
 is built as one flat ASAP7 hard macro, `bgu`, at 1,066 MHz (0.938 ns) with ten
 kit SRAM macros.
 
-![Routed layout, cells coloured by unit](runs/layout_routed.png)
+![Routed layout of run 22, cells coloured by unit (flow/layout_image.py)](runs/layout_routed.png)
 
 The block has been taken from RTL to GDS and through whole sign-off runs in
 both modes at every corner (runs 18 and 22). It is not signed off, and release
@@ -30,7 +30,7 @@ Its ECO found edits and is routing the block again, so the final stage and
 variant=pre_eco`, the same files), with extracted parasitics, 5% OCV and the
 specification's uncertainty. SRAM timing and power rest on typical-only views
 and are estimates. Figures marked run 18 come from the sign-off of run 18 (commit
-82aea95), the last run whose project checks all ran on one database.
+82aea95), where run 22 has not repeated them.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -49,10 +49,10 @@ and are estimates. Figures marked run 18 come from the sign-off of run 18 (commi
 | power on the workload, SS | none set | 89.3 mW (run 22) | recorded |
 | starting utilization and die | 53% at 4:1, die at most 30,224 um2 | 53.0% at RTL freeze, core 336.96 x 84.24 um, die 30,223.8 um2 | met, outline frozen |
 | cells | about 50,000 placed | 54,020 synthesized; cell area 8,121.8 um2 (run 22) | see doc/plan.rst |
-| SLVT share | at most 35% | 10.9% (run 18) | met |
-| lane registers in their band | at least 98% | 1,028 of 1,028 after detailed placement and after routing (run 18) | met |
+| SLVT share | at most 35% | 10.9% of 57,243 cells (run 22) | met |
+| lane registers in their band | at least 98% | 1,028 of 1,028 after detailed placement and after routing (run 22) | met |
 | scan chains shift on the final netlist | every chain | 4 of 4 (run 18) | met |
-| reset X check on the final netlist | no unknown control output | none, with the kit's cell models (run 18) | met |
+| reset X check on the final netlist | no unknown control output | none, with the kit's cell models (run 22) | met |
 | reset to the handshake outputs | 10 ps of slack for the third-edge promise | +124.4 to +135.3 ps at SS (run 22) | met |
 | hand-off views against the block | every item | every item passes, LEF obstructions over the whole outline (run 22) | met |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 22 (electrical, clocks, record; hold and alternating open) | open |
