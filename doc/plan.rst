@@ -658,10 +658,12 @@ The stitch takes each ``scan_in`` straight to its first flop. Sign-off wants a
 cell between every port and its logic, and in run 22 the new head of chain 1 had
 none: run 18's hold buffer on that port had gone with the old head, and the
 port's hold path had no cell delay at all. The restitch therefore puts a BUFx2
-at each scan input that meets its first flop directly. Once routed, the head
-leaf of chain 1 was clocked 45 ps after the port reference, where the tree
-stage's estimate put it at the mean, so the head's hold still rests on the
-repair after the tree and at global route.
+at each scan input that meets its first flop directly. The head leaf of chain 1
+stayed near the mean once routed, but in the hold check at SS its late arrival
+stands 45 ps after the port reference's early arrival, mostly the 5% OCV on
+about 350 ps of insertion, which a bare port wire does not cover. The head's
+hold therefore rests on the port buffer and on the repair after the tree and at
+global route.
 
 Floorplan
 ---------

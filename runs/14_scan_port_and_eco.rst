@@ -166,10 +166,12 @@ The hold path now has no cell at all between port and flop::
 
 The stitch connects each ``scan_in`` straight to its first flop. In run 18 a
 hold buffer stood there, which also served as the port's buffer. With the head
-leaf chosen near the mean the tree stage saw no hold miss and added none, and
-the routed leaf came out 45 ps after the port reference. Both the flow's global
-route repair and the ECO judged the path inside their margins, so their view of
-the lane clock leaves still differs from sign-off's by tens of picoseconds.
+leaf chosen near the mean the tree stage saw no hold miss and added none. In the
+hold check at SS the head's late clock arrival stands 45 ps after the early
+arrival of the port reference, most of it the 5% OCV on about 350 ps of
+insertion, and a bare port wire does not cover that. Both the flow's global
+route repair and the ECO judged the path inside their margins. Why their view
+differs from sign-off's by over 20 ps on this path has not been found.
 
 The port skew and the setup figure move the same way. The tree stage's estimate
 put the port registers -12.4 to +18.1 ps about a mean of 371.5 ps at SS; sign-off
@@ -177,7 +179,19 @@ reads a mean of 349.7 ps and ``u_fetch/bank_wdata[236]`` at 400.5 ps. The global
 route stage added 404 hold buffers against run 18's 93, since it now judges port
 hold against a reference on its own parasitics, and the worst setup paths are
 ``mem_rvalid`` to the ``mem_araddr`` registers, clocked from the same part of the
-tree. We have not yet traced which of these moved the fetch leaves.
+tree.
+
+We timed the clock arrival at all 8,560 ``clk`` registers of run 22's final
+database at SS twice, once on the tree stage's estimate (placement parasitics,
+clock wires as M5) and once on sign-off's extraction. The mean fell from 371.5
+to 349.7 ps. Against its own mean, a register moved by -12.3 to +49.4 ps, and
+those that moved most are in the fetch and the gather, by +16.4 ps on average
+over 645 fetch registers and +19.7 ps over 275 gather registers.
+``u_fetch/bank_wdata[236]`` went from 385.2 to 400.5 ps. The head of chain 1
+stayed near the mean (371.7 to 346.0 ps), so its hold miss comes from the port
+path having no cell, not from the leaf. We have not yet found why the fetch and
+gather leaves route slower than estimated (layers, detours near the bank
+columns, or the hold buffers added there at global route).
 
 Run 23
 ------

@@ -119,16 +119,17 @@ mutants on the full bench, so these are judged on the other eleven runs there.
 
 - Hold and port buffer: `scan_in[1]` reaches the head of chain 1
   (`g_lane[1].u_lane/product[39]`) with no cell between, and misses hold by
-  16.2 ps at SS in run 22. The restitch now starts each chain at the leaf
-  nearest the mean arrival, which stood 0.0 ps off on the tree stage's estimate
-  but 45 ps after the port reference once routed, and run 18's hold buffer on
-  that port went with the old head. `flow/scan_restitch.tcl` now buffers every
-  scan input that meets its first flop directly; that has been run through
-  global route only (run 23).
+  16.2 ps at SS in run 22. The head leaf stays near the mean arrival, but with
+  no cell on the path the OCV spread between the port reference and the head's
+  clock is left uncovered, and run 18's hold buffer on that port went with the
+  old head. `flow/scan_restitch.tcl` now buffers every scan input that meets
+  its first flop directly; that has been run through global route only
+  (run 23).
 - Port skew: the port registers of `clk` spread 50.8 ps about the mean arrival at
   SS (limit 46.9) in run 22, against 41.9 ps in run 18 and -12.4 to +18.1 ps on
-  the tree stage's estimate. The routed tree moves from its estimate by tens of
-  picoseconds, and the flow does not judge port skew after routing.
+  the tree stage's estimate. Once routed, the fetch and gather registers are
+  clocked 16 to 20 ps later against the mean than the estimate gave (up to 49
+  ps), and the flow does not judge port skew after routing.
 - Setup margin: +2.5 ps at SS (run 22), on `mem_rvalid` to `u_fetch/mem_araddr`,
   port paths that move with the port registers' clock. The record check fails
   against run 18's +28.2 ps, and `runs/signoff.csv` keeps run 18.
