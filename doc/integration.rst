@@ -70,10 +70,10 @@ Clocks and timing views
 Both clocks enter on the west edge. Port budgets count from the mean clock
 arrival at the port registers, so a timing model of the block carries the clock
 insertion delay in its arcs. The chip's tree must balance the block's clock pin
-to that mean arrival, not to the model's longest clock path. In run 18 at SS the
-port registers of ``clk`` were clocked 336.6 ps after the pin on average, and the
-model's ``max_clock_tree_path`` is 407.7 ps; balancing to the latter takes 71.1
-ps from every input's setup slack. For ``reg_clk`` the two are 57.9 ps and 64.8
+to that mean arrival, not to the model's longest clock path. In run 22 at SS the
+registers of ``clk`` were clocked 339.4 ps after the pin on average, and the
+model's ``max_clock_tree_path`` is 430.2 ps. Balancing to the latter takes 90.8
+ps from every input's setup slack. For ``reg_clk`` the two are 58.3 ps and 65.7
 ps. Other corners follow from the Liberty views of the same run.
 
 .. list-table::
@@ -331,20 +331,20 @@ the rising edge of its own clock and stays inside its domain:
 
    * - chain
      - clock
-     - flops (run 14)
+     - flops (run 22)
      - contents, and the bit at ``scan_out`` after N shifts
    * - 0
      - ``clk``
-     - 2,810
+     - 2,852
      - west third of the core flops, true
    * - 1
      - ``clk``
-     - 2,810
+     - 2,852
      - middle third, true
    * - 2
      - ``clk``
-     - 2,809
-     - east third, inverted
+     - 2,852
+     - east third, true
    * - 3
      - ``reg_clk``
      - 74
@@ -372,7 +372,7 @@ longest chain's length plus 64 bits through all four chains at once in Icarus,
 with both clocks at 10 ns and both resets held high. For each chain it finds the
 delay and polarity under which ``scan_out`` returns the pattern, and fails unless
 they equal the traced length and parity, every bit after the first N is known
-and every scan flop is on a chain. Run 14's final netlist passed with the counts
+and every scan flop is on a chain. Run 22's final netlist passed with the counts
 above. ``make scan-shift`` runs it on the placed database and ``make signoff`` on
 the final one.
 
@@ -383,8 +383,7 @@ one run, where the snake first meets that leaf. The order of flops in a chain
 therefore follows the leaves of the tree, and it changes whenever the tree is
 built again. Each chain begins and ends in the leaves nearest the mean clock
 arrival, and a scan input that would meet its first flop directly gets a BUFx2
-at the port. Run 14 predates the restitch, and any change to the netlist moves
-the counts as well. The chains are given only by the final netlist (``bgu.v``
+at the port. Any change to the netlist moves the counts as well. The chains are given only by the final netlist (``bgu.v``
 from ``make views``), and the chip's ATPG must read them from there. The RTL
 ties ``scan_out`` low and leaves ``scan_in`` unused.
 
@@ -403,26 +402,28 @@ item:
   netlist takes the behavioural models of the three SRAMs in ``sim/``.
 * Power is measured at SS on the activity of the bench run ``test=workload``
   over its steady window (chunk 2 to the last chunk), with the specification's
-  3 mW for each of the ten SRAM macros. Run 14 read 89.1 mW, against the
+  3 mW for each of the ten SRAM macros. Run 22 read 89.3 mW, against the
   plan's estimate of 50 mW before layout. Another workload or another SRAM
   figure gives another power.
 * The static drop is judged at SS and at that power, from ideal sources at the
   feed points of the assumed 40-um bump array, in both phases of its
   checkerboard (`Supply`_). Any drop in the bumps, the package and the chip's
   grid above the block comes on top. The block is flat with one level of
-  sign-off and takes the whole 3% as its own. Run 14 read VDD 2.52% and VSS
-  3.40% in the even phase on an earlier grid, and the VSS figure stands as a
-  listed miss. The present grid has not yet been signed off in either phase.
+  sign-off and takes the whole 3% as its own. The present grid read VDD 1.77%
+  and VSS 2.38% in the even phase (run 22) and VDD 2.57% and VSS 1.90% in the
+  odd phase (run 18).
 * The promise that the four handshake outputs are low by the third ``clk`` edge
   after ``rst_n`` falls rests on about 87 ps from clear to output in the reset
   synchronizer, taken from the kit library, which no timer checks, and on 10 ps
   of slack on the paths from ``u_core_reset_sync`` to the four ports, which run
   22 meets with +124.4 ps at SS (``make reset-ports``). No gate-level
-  simulation with delays of a fall just before an edge has been run. The minimum reset pulse of 30 to 40 ps is
-  likewise taken from the kit library and not checked.
-* Run 14 met hold by 1.08 ps in the block alone. The plan expects hold paths
-  inside the block to read 4 to 6 ps worse in flat timing of a top level, and
-  sets the ECO's hold margin at 5 ps for that.
+  simulation with delays of a fall just before an edge has been run. The
+  minimum reset pulse of 30 to 40 ps is likewise taken from the kit library and
+  not checked.
+* Run 22 missed hold by 16.2 ps at SS on ``scan_in[1]`` in the block alone,
+  and every other endpoint met it. The plan expects hold paths inside the block
+  to read 4 to 6 ps worse in flat timing of a top level, and sets the ECO's hold
+  margin at 5 ps for that.
 * Only the ``func`` and ``shift`` modes are constrained and signed off. A capture
   cycle (``scan_mode`` at 1, ``scan_enable`` at 0) uses the functional paths with
   the reset pins driving the reset logic directly, and has no constraints of its

@@ -35,9 +35,9 @@ and are estimates. Figures marked run 18 come from the sign-off of run 18 (commi
 | target | specification | measured | state |
 |---|---|---|---|
 | throughput, cycles per entry x lanes | at most 32 | 32.0 on workload, uneven, sparse, one_per_cell and grouped_empty; 37.7 on alternating | open, listed miss |
-| bench runs on RTL and netlists | all pass | 15 of 16 bench items on RTL; gate-level 22 of 24, all but alternating, on the synthesized and final netlists (run 22) | open, alternating |
-| line and branch coverage | 90% each | 100% and 99.1% (bench without alternating, run 18) | met, in CI |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (bench without alternating, run 18) | met, in CI |
+| bench runs on RTL and netlists | all pass | 15 of 16 bench items on RTL; gate-level 22 of 24, all but alternating, on the synthesized and final netlists; 22 of 22 without alternating (run 22) | open, alternating |
+| line and branch coverage | 90% each | 100% and 99.1% (bench without alternating, run 22) | met, in CI |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (bench without alternating, run 22) | met, in CI |
 | setup slack, func and shift | not negative | +2.5 ps at SS (run 22), against +28.2 ps recorded (run 18) | met; record check fails |
 | hold slack, func and shift | not negative | -16.2 ps at SS, -1.9 ps at TT, +3.3 ps at FF, 1 of 18,304 endpoints (`scan_in[1]`, run 22) | open |
 | port buffers | a cell between each port and its logic | `scan_in[1]` meets its flop directly (run 22) | open |
@@ -51,7 +51,7 @@ and are estimates. Figures marked run 18 come from the sign-off of run 18 (commi
 | cells | about 50,000 placed | 54,020 synthesized; cell area 8,121.8 um2 (run 22) | see doc/plan.rst |
 | SLVT share | at most 35% | 10.9% of 57,243 cells (run 22) | met |
 | lane registers in their band | at least 98% | 1,028 of 1,028 after detailed placement and after routing (run 22) | met |
-| scan chains shift on the final netlist | every chain | 4 of 4 (run 18) | met |
+| scan chains shift on the final netlist | every chain | 4 of 4, 2,852, 2,852, 2,852 and 74 flops (run 22) | met |
 | reset X check on the final netlist | no unknown control output | none, with the kit's cell models (run 22) | met |
 | reset to the handshake outputs | 10 ps of slack for the third-edge promise | +124.4 to +135.3 ps at SS (run 22) | met |
 | hand-off views against the block | every item | every item passes, LEF obstructions over the whole outline (run 22) | met |
