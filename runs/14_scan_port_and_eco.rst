@@ -169,9 +169,13 @@ hold buffer stood there, which also served as the port's buffer. With the head
 leaf chosen near the mean the tree stage saw no hold miss and added none. In the
 hold check at SS the head's late clock arrival stands 45 ps after the early
 arrival of the port reference, most of it the 5% OCV on about 350 ps of
-insertion, and a bare port wire does not cover that. Both the flow's global
-route repair and the ECO judged the path inside their margins. Why their view
-differs from sign-off's by over 20 ps on this path has not been found.
+insertion, and a bare port wire does not cover that. The ECO saw the miss: its
+worst hold slack on extracted parasitics, -14.85 ps, is this path at the slow
+corner, and the flow's constraints with both corners loaded and sign-off's
+parasitics read the same -14.85 ps. Its hold repair then counted one violating
+endpoint, ``u_writeback/copy_valid[57]/SI`` behind ``scan_in[2]``'s wire buffer,
+and left this one, whose net the port drives directly. We have not found why the
+repair passed it over.
 
 The port skew and the setup figure move the same way. The tree stage's estimate
 put the port registers -12.4 to +18.1 ps about a mean of 371.5 ps at SS; sign-off
