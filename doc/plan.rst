@@ -560,7 +560,8 @@ The report is made on placement parasitics, with clock wires taken as M5. The
 routed tree differs by tens of picoseconds. In run 22 the report put the port
 registers of ``clk`` at -12.4 to +18.1 ps about a mean of 371.5 ps at SS, and
 sign-off read a mean of 349.7 ps and a spread of 50.8 ps, over the 46.9-ps
-limit. The spread is not yet judged after global or detailed route.
+limit. On the global route's parasitics the same report reads -19.6 to +48.3
+ps, so the spread can be judged there, but the flow does not yet do so.
 
 Core reset at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -197,6 +197,17 @@ path having no cell, not from the leaf. We have not yet found why the fetch and
 gather leaves route slower than estimated (layers, detours near the bank
 columns, or the hold buffers added there at global route).
 
+The global route shows it already. ``flow/clock_report.tcl`` on run 22's global
+route database, with parasitics from the global route, gives::
+
+    clock    corner   pins     early_ps      late_ps
+    clk      slow      717        -19.6         48.3
+    clk      fast      717        -14.0         37.2
+
+so the port registers are 48.3 ps late at SS there, over the 46.9-ps limit,
+where the tree stage's report gave +18.1 ps. The next step is to report and
+repair the port spread at global route, before the detailed route.
+
 Run 23
 ------
 

@@ -129,7 +129,8 @@ mutants on the full bench, so these are judged on the other eleven runs there.
   SS (limit 46.9) in run 22, against 41.9 ps in run 18 and -12.4 to +18.1 ps on
   the tree stage's estimate. Once routed, the fetch and gather registers are
   clocked 16 to 20 ps later against the mean than the estimate gave (up to 49
-  ps), and the flow does not judge port skew after routing.
+  ps). The clock report on the global route's parasitics already reads +48.3
+  ps, but the flow judges port skew only at the tree stage.
 - Setup margin: +2.5 ps at SS (run 22), on `mem_rvalid` to `u_fetch/mem_araddr`,
   port paths that move with the port registers' clock. The record check fails
   against run 18's +28.2 ps, and `runs/signoff.csv` keeps run 18.
