@@ -9,5 +9,9 @@ proc ::repair_timing_helper {args} {
   read_sdc $::env(BGU_ROOT)/flow/bgu_flow.sdc
   estimate_parasitics -global_routing
   puts "grt_reference: constraints read again on the global route's parasitics"
+
+  # Port registers against the mean on the global route's parasitics, where run 22's late fetch leaves show
+  source $::env(BGU_ROOT)/flow/clock_report.tcl
+  clock_report $::env(OWN_REPORTS)/clock_tree_grt.rpt
   ::bgu_stock_repair_timing_helper {*}$args
 }
