@@ -111,7 +111,15 @@ extracted parasitics::
     final |  1 |  1 |  0 | +0.0% | 5.369 | 0.000 | u_writeback/copy_valid[57]$_DFF_P_/SI
     eco: 2 cells added, resized, moved or removed, 4 nets to reroute
 
-and began the full detailed route that its edits cost. While it ran, the final
+and began the full detailed route that its edits cost. That route took 1 h 49
+min and ended with no marker, as the router's own had::
+
+    eco: router violations 0 before, 0 after
+    eco_wiring: 4 nets rerouted on purpose, 1 new, 0 removed
+    eco_wiring: 11 of 57805 other nets keep their wiring, 57794 were changed by the router
+
+This is the first ECO of the block to route in full. The final stage then ran
+on its database at 19:07, 4 h 27 min after the start. While the ECO ran, the final
 stage and ``signoff run signoff/bgu.toml -D variant=pre_eco`` ran by hand on a
 copy of the router's database (``5_route_drt.odb``), followed by the views, the
 view check, the reset-to-port slack and the project's layout checks on the same

@@ -25,10 +25,10 @@ close.
 
 Layout, timing and power figures are from run 22 of `runs/runs.rst`: `make
 signoff` from a clean checkout of commit 1bd0bc4, with the default settings.
-Its ECO found edits and is routing the block again, so the final stage and
-`signoff run signoff/bgu.toml` ran on the router's database (`-D
-variant=pre_eco`, the same files), with extracted parasitics, 5% OCV and the
-specification's uncertainty. SRAM timing and power rest on typical-only views
+Its ECO found two edits and routed the block again, which took until 4 h 27 min
+after the start, so the final stage and `signoff run signoff/bgu.toml` were
+first run by hand on the router's database (`-D variant=pre_eco`, the same
+files), with extracted parasitics, 5% OCV and the specification's uncertainty. SRAM timing and power rest on typical-only views
 and are estimates. Figures marked run 18 come from the sign-off of run 18 (commit
 82aea95), where run 22 has not repeated them.
 
@@ -103,11 +103,11 @@ SIGNOFF PASS from `signoff` signs the block off.
 `make signoff` from a clean checkout of commit 1bd0bc4 (run 22, 8 threads)
 built the block from the RTL to the end of detailed route in 2 h 28 min, 1 h 50
 min of it in detailed route. Its ECO then found one setup endpoint under its
-5-ps margin and one hold miss on extracted parasitics, made two edits, and began
-routing every signal net again, which takes another whole detailed route. The
-final stage and sign-off on the router's database were run by hand beside it:
-the final stage took about 15 min, `signoff run` 32 min and the views with their
-check about 10 min. A clean CI run takes about 19 minutes. Build results go to
+5-ps margin and one hold miss on extracted parasitics, made two edits, and
+routed every signal net again in 1 h 49 min with no marker. The final stage and
+sign-off on the router's database were run by hand beside it: the final stage
+took about 15 min, `signoff run` 32 min and the views with their check about 10
+min. A clean CI run takes about 19 minutes. Build results go to
 `build/`, which is not committed.
 
 `signoff/bgu_function.toml` is `signoff/bgu.toml` with the bench of
@@ -136,8 +136,9 @@ mutants on the full bench, so these are judged on the other eleven runs there.
   against run 18's +28.2 ps, and `runs/signoff.csv` keeps run 18.
 - ECO: with edits, the detailed router cannot keep the other nets' wires. Run 19
   removed only the six changed nets' wires and still read 698,576 markers at 30%
-  of the first pass, so `flow/eco.tcl` routes every signal net again, a whole
-  detailed route. Run 22's ECO is the first to run that way.
+  of the first pass, so `flow/eco.tcl` routes every signal net again. In run 22
+  that took 1 h 49 min and left no marker. A `make signoff` whose ECO has
+  edits therefore runs about six hours, by run 22's stage times.
 - Rate: `test=alternating` (64-entry chunks of one entry per cell between
   16-entry chunks) measures 9.43 cycles per entry against 8. Writeback must read
   the dense chunk's 64 cells in grid order from one single-port macro, and the
