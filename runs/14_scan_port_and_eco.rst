@@ -119,11 +119,24 @@ min and ended with no marker, as the router's own had::
     eco_wiring: 11 of 57805 other nets keep their wiring, 57794 were changed by the router
 
 This is the first ECO of the block to route in full. The final stage then ran
-on its database at 19:07, 4 h 27 min after the start. While the ECO ran, the final
+on its database at 19:07, 4 h 27 min after the start, and ``signoff run
+signoff/bgu.toml --record`` on the final database read SIGNOFF FAIL, 22 checks
+passed::
+
+    fail pending/hold/*/*: nothing fails under the pending row bgu:slack:hold/*/*: remove the row
+    fail port_skew/func/SS/clk: 0.051007 ns (at most 0.0469), u_fetch/bank_wdata[251]$_DFF_P_/CLK at 0.4006,
+         mean 0.3496; 50 of 683 port registers over
+    setup_slack_ns=0.023927 hold_slack_ns=0.003433 power_mw=89.34 cell_area_um2=8121.8
+
+The ECO's hold buffer mended ``scan_in[1]`` and gave the port its buffer, so the
+hold row and the port buffer failure of the router's database are gone, and
+``runs/signoff.csv`` holds these figures. We did not wait for the rest of
+``make signoff`` on this database. While the ECO ran, the final
 stage and ``signoff run signoff/bgu.toml -D variant=pre_eco`` ran by hand on a
 copy of the router's database (``5_route_drt.odb``), followed by the views, the
 view check, the reset-to-port slack and the project's layout checks on the same
-final database. Sign-off read SIGNOFF FAIL, 21 checks passed:
+final database. Sign-off on the router's database read SIGNOFF FAIL, 21 checks
+passed:
 
 .. list-table::
    :header-rows: 1
@@ -180,10 +193,9 @@ arrival of the port reference, most of it the 5% OCV on about 350 ps of
 insertion, and a bare port wire does not cover that. The ECO saw the miss: its
 worst hold slack on extracted parasitics, -14.85 ps, is this path at the slow
 corner, and the flow's constraints with both corners loaded and sign-off's
-parasitics read the same -14.85 ps. Its hold repair then counted one violating
-endpoint, ``u_writeback/copy_valid[57]/SI`` behind ``scan_in[2]``'s wire buffer,
-and left this one, whose net the port drives directly. We have not found why the
-repair passed it over.
+parasitics read the same -14.85 ps. Its one hold buffer went on ``scan_in[1]``
+(``eco_nets.txt``), which also gives the port its buffer. The global route
+stage's repair, with a 15-ps margin, had not seen it.
 
 The port skew and the setup figure move the same way. The tree stage's estimate
 put the port registers -12.4 to +18.1 ps about a mean of 371.5 ps at SS; sign-off

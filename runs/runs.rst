@@ -213,12 +213,12 @@ each run that decided something is beside this table.
      -
    * - 22
      - ``make signoff`` from a clean checkout of commit 1bd0bc4
-     - routed; ECO routing again; final and sign-off by hand on the router's database
-     - +2.5 at sign-off
+     - GDS; the ECO routed again with no marker; sign-off on the final database and, by hand, on the router's
+     - +23.9 at sign-off (+2.5 before the ECO)
      - 0
-     - -16.2 at sign-off, ``scan_in[1]`` with no port buffer
+     - +3.4 at sign-off (-16.2 before the ECO, ``scan_in[1]`` with no port buffer)
      - 0
-     - 0 routing markers; drc and lvs passed; port skew 50.8 ps
+     - 0 routing markers; drc and lvs passed; port skew 51.0 ps
      - 8,122 (57,243 cells)
    * - 23
      - run 22's flow with a buffer on each bare scan input, from run 18's placement
