@@ -34,9 +34,9 @@ run 18 (commit 82aea95), where run 22 has not repeated them.
 | target | specification | measured | state |
 |---|---|---|---|
 | throughput, cycles per entry x lanes | at most 32 | 32.0 on workload, uneven, sparse, one_per_cell and grouped_empty; 37.7 on alternating | open, listed miss |
-| bench runs on RTL and netlists | all pass | 15 of 16 bench items on RTL; gate-level 22 of 24, all but alternating, on the synthesized and final netlists; 22 of 22 without alternating (run 22) | open, alternating |
-| line and branch coverage | 90% each | 100% and 99.1% (bench without alternating, run 22) | met, in CI |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (bench without alternating, run 22) | met, in CI |
+| bench runs on RTL and netlists | all pass | 15 of 16 bench items on RTL; gate-level 22 of 24, all but alternating, on the synthesized and final netlists (run 22); 22 of 22 without alternating (run 22, router's database) | open, alternating |
+| line and branch coverage | 90% each | 100% and 99.1% (bench without alternating, run 22, router's database) | met, in CI |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (bench without alternating, run 22, router's database) | met, in CI |
 | setup slack, func and shift | not negative | +23.9 ps at SS (run 22; +2.5 ps on the router's database) | met |
 | hold slack, func and shift | not negative | +3.4 ps (run 22; -16.2 ps at SS on `scan_in[1]` on the router's database, mended by the ECO's hold buffer) | met |
 | port buffers | a cell between each port and its logic | passed (run 22; `scan_in[1]` failed on the router's database) | met |
@@ -48,12 +48,12 @@ run 18 (commit 82aea95), where run 22 has not repeated them.
 | power on the workload, SS | none set | 89.3 mW (run 22) | recorded |
 | starting utilization and die | 53% at 4:1, die at most 30,224 um2 | 53.0% at RTL freeze, core 336.96 x 84.24 um, die 30,223.8 um2 | met, outline frozen |
 | cells | about 50,000 placed | 54,020 synthesized; cell area 8,121.8 um2 (run 22) | see doc/plan.rst |
-| SLVT share | at most 35% | 10.9% of 57,243 cells (run 22) | met |
-| lane registers in their band | at least 98% | 1,028 of 1,028 after detailed placement and after routing (run 22) | met |
-| scan chains shift on the final netlist | every chain | 4 of 4, 2,852, 2,852, 2,852 and 74 flops (run 22) | met |
-| reset X check on the final netlist | no unknown control output | none, with the kit's cell models (run 22) | met |
-| reset to the handshake outputs | 10 ps of slack for the third-edge promise | +124.4 to +135.3 ps at SS (run 22) | met |
-| hand-off views against the block | every item | every item passes, LEF obstructions over the whole outline (run 22) | met |
+| SLVT share | at most 35% | 10.9% of 57,243 cells (run 22, router's database) | met |
+| lane registers in their band | at least 98% | 1,028 of 1,028 after detailed placement and after routing (run 22, router's database) | met |
+| scan chains shift on the final netlist | every chain | 4 of 4, 2,852, 2,852, 2,852 and 74 flops (run 22, router's database) | met |
+| reset X check on the final netlist | no unknown control output | none, with the kit's cell models (run 22, router's database) | met |
+| reset to the handshake outputs | 10 ps of slack for the third-edge promise | +124.4 to +135.3 ps at SS (run 22, router's database) | met |
+| hand-off views against the block | every item | every item passes, LEF obstructions over the whole outline (run 22, router's database) | met |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 22 (clocks, and a stale pending row for hold; alternating open) | open |
 
 ## RTL freeze
