@@ -212,12 +212,17 @@ timing argument, and the gate-level simulation with delays is still to come.
        its cell. The miss remains: writeback reads the dense chunk's 64 cells
        in grid order in 256 cycles, and the next dense chunk's first tile names
        cells over the whole grid, so the gather waits about 110 cycles a pair.
-       Only a read order not tied to the grid or a third buffer would remove it,
-       both outside the required organisation. Listed as a miss after this one
-       attempt, with the case stated in the plan and the interface.
+       A read order not tied to the grid or a third buffer would remove it, both
+       outside the required organisation. Two further attempts within it, cell
+       pairing in writeback at 4 lanes and then a release by slot and by row,
+       did not meet the rate and cost about 11,000 cells, so they are not in
+       the RTL. Listed as a miss after three attempts, with the case stated in
+       the plan and the interface.
      - ``test=alternating``: 9.4278 cycles per entry (37.7 against 32), 9.6500
-       (38.6) before the change. With the cells in grid order a pair takes 646
-       cycles against 640. Listed miss in ``signoff/pending``.
+       (38.6) before the change. Pairing measured 8.4444 and the release by
+       slot and row 8.2222 (``runs/15_rate_attempts.rst``). With the cells in
+       grid order a pair takes 646 cycles against 640. Listed miss in
+       ``signoff/pending``.
    * - 19
      - Run 14 reads VSS 3.40% at chunk buffer 0 in the south-west corner, 44 um
        or more from the nearest VSS bump, and VDD 2.52% with a VDD bump above it.

@@ -581,8 +581,10 @@ per entry x lanes against 32 at 4 lanes (9.43 cycles per entry, bench run
 ``test=alternating``). Writeback reads the dense chunk's 64 cells in grid order
 from one single-port memory per camera slot, 256 cycles against the short
 chunk's 128 of gather, and the first tile of the next dense chunk names cells
-over the whole grid. ``doc/plan.rst`` gives the cause in full and how cycles per
-entry is measured on the bench.
+over the whole grid. Three attempts on the RTL did not meet the rate, the best
+reaching 8.22 cycles per entry, and the one adopted gives the 9.43 above.
+``doc/plan.rst`` gives the cause in full and how cycles per entry is measured on
+the bench.
 
 Results never depend on timing: any mix of gaps, stalls and backpressure gives
 the same beats.

@@ -285,10 +285,26 @@ chunk the next dense chunk must be taken in, its first tile requested about 10
 cycles after sealing, the 40-cycle latency waited out and 16 beats filled, about
 134 cycles in all.
 
-Only a read order not tied to the grid or a third ROB buffer would remove the
-wait, and both fall outside the required organisation of two buffers of one
-single-port macro per slot. The cell-by-cell handover above is the one attempt
-made, and the case stands as a listed miss in ``signoff/pending``.
+A read order not tied to the grid or a third ROB buffer would remove the wait,
+but both fall outside the required organisation of two buffers of one
+single-port macro per slot. Three attempts were made within it, and only the
+first, the cell-by-cell handover above, is in the RTL:
+
+* Pairing one-slot cells in writeback at 4 lanes, with a 6-beat output FIFO,
+  reads the dense chunk in about 175 cycles instead of 256 and measures 8.4444.
+* The pairing together with a release by {cell, slot} and by row, read
+  enables per macro and an early fetch of a filling chunk's first bucket
+  measures 8.2222 (8.19 to 8.38 over five seeds).
+
+Both cost about 11,000 cells in writeback, and neither meets the rate, so
+neither is adopted. About 18 cycles a pair remain, because the 64 cells are
+still read in grid order in about 170 cycles while the next dense chunk starts
+128 cycles after the dense gather ends. Removing them would need writeback to
+start on a buffer before the chunk's last pass. A duplicate in the last tile
+must still leave the entry gathered last in its slot, so one written bit per
+{cell, slot} would not be enough, and this was not attempted. The case stands
+as a listed miss in ``signoff/pending``, and ``runs/15_rate_attempts.rst`` holds
+the measurements.
 
 What limits 8 lanes
 ~~~~~~~~~~~~~~~~~~~

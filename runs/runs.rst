@@ -7,7 +7,8 @@ clock gates in; hold is at the fast corner. Up to run 11 the clocks are ideal.
 From run 12 on the figures after the tree are the flow's own, with propagated
 clocks, and the sign-off figures are in the run's record.
 Figures that rest on the typical-only SRAM models are estimates. A record of
-each run that decided something is beside this table.
+each run that decided something is beside this table. Rows numbered B are bench
+runs of the RTL alone, with no flow stage.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +230,12 @@ each run that decided something is beside this table.
      - 0
      -
      -
+   * - B1
+     - rate attempts 2 and 3 on copies of the tree (``runs/15_rate_attempts.rst``)
+     - design and bench only; ``test=alternating`` 8.4444 and 8.2222 cycles per entry against 8.0, not adopted
+     -
+     -
+     -
+     -
+     -
+     - not synthesized; writeback 22,415 and 22,433 cells against 11,143 in a quick map

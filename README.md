@@ -139,12 +139,15 @@ mutants on the full bench, so these are judged on the other eleven runs there.
 - Rate: `test=alternating` (64-entry chunks of one entry per cell between
   16-entry chunks) measures 9.43 cycles per entry against 8. Writeback must read
   the dense chunk's 64 cells in grid order from one single-port macro, and the
-  next dense chunk's first tile names cells over the whole grid. The ROB now
-  hands buffers over cell by cell (commit d29b0e7), which took the run from 9.65
-  to 9.43; a variant with cells in grid order measures 8.08 (doc/plan.rst). One
-  attempt was made, not three. While the run misses, the sign-off tool runs no
-  gate-level simulation, coverage or mutants on the full bench (pending rows),
-  and these are judged on `signoff/bgu_function.toml`.
+  next dense chunk's first tile names cells over the whole grid. Three attempts
+  were made, and none meets the rate: the cell-by-cell ROB handover (commit
+  d29b0e7, 9.65 to 9.43) is in the RTL, while cell pairing at 4 lanes (8.44) and
+  pairing with release by slot and row (8.22) cost about 11,000 cells and are
+  kept as patches (`runs/15_rate_attempts.rst`). A variant with cells in grid
+  order measures 8.08 (doc/plan.rst). The run is a listed miss. While it
+  misses, the sign-off tool runs no gate-level simulation, coverage or mutants
+  on the full bench (pending rows), and these are judged on
+  `signoff/bgu_function.toml`.
 - LANES is 4, the nearest to the planned 50,000 cells. The requirement's eight
   lane bands become four, one per lane.
 - The static drop is judged from feed points that stand for an assumed bump
