@@ -112,7 +112,7 @@ cts: $(STAMPS)/cts.done
 
 # ROUTING
 $(STAMPS)/route.in: $(STAMPS)/cts.done FORCE
-	@$(STAMP) $@ $(RESULTS)/4_cts.odb $(COMMON) flow/route.mk flow/grt_reference.tcl flow/clock_report.tcl
+	@$(STAMP) $@ $(RESULTS)/4_cts.odb $(COMMON) flow/route.mk flow/grt_reference.tcl flow/port_leaves.tcl flow/clock_report.tcl
 
 $(STAMPS)/route.done: $(STAMPS)/route.in
 	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

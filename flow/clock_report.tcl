@@ -3,6 +3,25 @@
 # registers around the mean arrival, from the latencies that the port budgets use.
 source /opt/signoff/sdc.tcl
 
+# Clock pins of the registers that an input reaches and of every register that reaches an output
+# Each output counts all its launching registers, since the worst of them changes as the tree is repaired.
+proc port_register_clock_pins {} {
+  set inputs [lsearch -all -inline -not -glob [all_inputs] *clk*]
+  set register_pins {}
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend register_pins [get_property $path_end endpoint]
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    lappend register_pins [get_property $path_end startpoint]
+  }
+  set clock_pins {}
+  foreach register_pin $register_pins {
+    lappend clock_pins {*}[get_pins -quiet -of_objects [get_cells -of_objects $register_pin] -filter "is_clock==1"]
+  }
+  return [lsort -unique $clock_pins]
+}
+
 proc clock_report {file_name} {
   set latencies [::clock_arrival::latencies]
   set report [open $file_name w]
@@ -26,25 +45,14 @@ proc clock_report {file_name} {
   }
 
   # Port registers
-  # One path for each register that an input reaches and for each output, as the budgets time them
   puts $report ""
   puts $report [format "%-8s %-6s %6s %12s %12s" clock corner pins early_ps late_ps]
-  set inputs [lsearch -all -inline -not -glob [all_inputs] *clk*]
-  set register_pins {}
-  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    lappend register_pins [get_property $path_end endpoint]
-  }
-  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    lappend register_pins [get_property $path_end startpoint]
-  }
   set spread {}
-  foreach register_pin $register_pins {
-    foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $register_pin] -filter "is_clock==1"] {
-      dict for {clock pins} $latencies {
-        if {![dict exists $pins $pin]} continue
-        dict for {corner seconds} [dict get $pins $pin] {
-          dict lappend spread [list $clock $corner] [expr {$seconds - [dict get $means $clock $corner]}]
-        }
+  foreach pin [port_register_clock_pins] {
+    dict for {clock pins} $latencies {
+      if {![dict exists $pins $pin]} continue
+      dict for {corner seconds} [dict get $pins $pin] {
+        dict lappend spread [list $clock $corner] [expr {$seconds - [dict get $means $clock $corner]}]
       }
     }
   }

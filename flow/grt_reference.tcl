@@ -9,9 +9,20 @@ proc ::repair_timing_helper {args} {
   read_sdc $::env(BGU_ROOT)/flow/bgu_flow.sdc
   estimate_parasitics -global_routing
   puts "grt_reference: constraints read again on the global route's parasitics"
-
-  # Port registers against the mean on the global route's parasitics, where run 22's late fetch leaves show
   source $::env(BGU_ROOT)/flow/clock_report.tcl
   clock_report $::env(OWN_REPORTS)/clock_tree_grt.rpt
+
+  # Late port registers
+  # The estimator watches the database from its last full estimate until a repair command ends, and a repair
+  # that starts with edits it has seen stops with EST-0104. The design repair runs again first, to end that watch.
+  repair_design_helper
+  global_route -start_incremental
+  source $::env(BGU_ROOT)/flow/port_leaves.tcl
+  detailed_placement
+  global_route -end_incremental
+  read_sdc $::env(BGU_ROOT)/flow/bgu_flow.sdc
+  estimate_parasitics -global_routing
+  clock_report $::env(OWN_REPORTS)/clock_tree_grt_ports.rpt
+
   ::bgu_stock_repair_timing_helper {*}$args
 }
