@@ -577,7 +577,29 @@ routed tree differs by tens of picoseconds. In run 22 the report put the port
 registers of ``clk`` at -12.4 to +18.1 ps about a mean of 371.5 ps at SS, and
 sign-off read a mean of 349.7 ps and a spread of 50.8 ps, over the 46.9-ps
 limit. On the global route's parasitics the same report reads -19.6 to +48.3
-ps, so the spread can be judged there, but the flow does not yet do so.
+ps. The late registers are the fetch's ``bank_wdata``, ``mem_araddr`` and state
+registers and the sorter's input stage, under two branches of the tree in the
+south-west. The global route takes those branches' wires round the macros
+there, about twice their estimated length (``clknet_1_0_0_clk_regs`` is 102 um
+against 51 um between its pins, with 66 ps of slew at its far end), and the
+tree builder never saw the detour.
+
+The global route stage therefore repairs the spread before its timing repair
+(``flow/port_leaves.tcl``). Every port register more than 30 ps after the mean
+at SS (``PORT_LEAF_LATE_PS``) leaves its leaf, and the late registers of a
+leaf share a new BUFx12 at their centre, fed from the net one buffer level
+above their leaf buffer. That takes about one buffer delay off their arrival.
+The step passes only over buffers, so no register leaves its clock gate. The
+port registers here are every register that an input reaches and every
+register that launches to an output, since the worst launcher of an output
+changes when the tree moves. On run 22's tree the step added 47 leaves for 366
+registers and the stage then read -23.8 to +27.4 ps. The timing repair that
+follows met setup again with 70 resized cells and 3 buffers, and found 345 hold
+endpoints and inserted 560 hold buffers, against 255 and 404 without the step,
+since the moved registers now launch earlier into their neighbours. The design
+repair runs once more
+before the step, because the estimator otherwise keeps a record of the step's
+edits and the timing repair stops with EST-0104.
 
 Core reset at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~

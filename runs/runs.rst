@@ -230,6 +230,15 @@ runs of the RTL alone, with no flow stage.
      - 0
      -
      -
+   * - 24
+     - run 22's tree, global route stage with late port registers moved one level up (commit abc5a2e)
+     - global route
+     - +11.1 after repair
+     -
+     - 345 endpoints at global route (560 buffers)
+     - 0
+     - port registers -23.8 to +27.4 ps about the mean at SS, against -19.6 to +48.3 before the step
+     -
    * - B1
      - rate attempts 2 and 3 on copies of the tree (``runs/15_rate_attempts.rst``)
      - design and bench only; ``test=alternating`` 8.4444 and 8.2222 cycles per entry against 8.0, not adopted
