@@ -267,7 +267,7 @@ timing argument, and the gate-level simulation with delays is still to come.
      - the timing argument, on sign-off's check of the ``rst_n`` max delay and
        the port budgets (run 14), and ``make reset-ports``, which times the
        paths from the synchronizer to the four ports at SS and fails below the
-       10 ps that the argument needs (+124.4 ps in run 22). A gate-level
+       10 ps that the argument needs (+143.5 ps in run 25). A gate-level
        simulation with delays of a fall just before an edge has not been run.
    * - 22
      - The plan kept every macro flush with a core edge or 14 um from it, "since

@@ -44,7 +44,7 @@ Outline and pins
      - 60 to 115
    * - north
      - ``bev_*``
-     - 210.1 to 234.9 (run 18), inside a span of 210.1 to 270.1
+     - 210.1 to 234.9 (run 25), inside a span of 210.1 to 270.1
    * - west
      - ``reg_*``, ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``scan_*``
      - beside the register front end
@@ -70,10 +70,10 @@ Clocks and timing views
 Both clocks enter on the west edge. Port budgets count from the mean clock
 arrival at the port registers, so a timing model of the block carries the clock
 insertion delay in its arcs. The chip's tree must balance the block's clock pin
-to that mean arrival, not to the model's longest clock path. In run 22 at SS the
-registers of ``clk`` were clocked 339.4 ps after the pin on average, and the
-model's ``max_clock_tree_path`` is 430.2 ps. Balancing to the latter takes 90.8
-ps from every input's setup slack. For ``reg_clk`` the two are 58.3 ps and 65.7
+to that mean arrival, not to the model's longest clock path. In run 25 at SS the
+registers of ``clk`` were clocked 339.5 ps after the pin on average, and the
+model's ``max_clock_tree_path`` is 433.4 ps. Balancing to the latter takes 93.9
+ps from every input's setup slack. For ``reg_clk`` the two are 58.7 ps and 66.1
 ps. Other corners follow from the Liberty views of the same run.
 
 .. list-table::
@@ -331,7 +331,7 @@ the rising edge of its own clock and stays inside its domain:
 
    * - chain
      - clock
-     - flops (run 22)
+     - flops (run 25)
      - contents, and the bit at ``scan_out`` after N shifts
    * - 0
      - ``clk``
@@ -402,7 +402,7 @@ item:
   netlist takes the behavioural models of the three SRAMs in ``sim/``.
 * Power is measured at SS on the activity of the bench run ``test=workload``
   over its steady window (chunk 2 to the last chunk), with the specification's
-  3 mW for each of the ten SRAM macros. Run 22 read 89.3 mW, against the
+  3 mW for each of the ten SRAM macros. Run 25 read 89.6 mW, against the
   plan's estimate of 50 mW before layout. Another workload or another SRAM
   figure gives another power.
 * The static drop is judged at SS and at that power, from ideal sources at the
@@ -410,17 +410,17 @@ item:
   checkerboard (`Supply`_). Any drop in the bumps, the package and the chip's
   grid above the block comes on top. The block is flat with one level of
   sign-off and takes the whole 3% as its own. The present grid read VDD 1.77%
-  and VSS 2.38% in the even phase (run 22) and VDD 2.57% and VSS 1.90% in the
-  odd phase (run 18).
+  and VSS 2.39% in the even phase and VDD 2.57% and VSS 1.90% in the odd phase
+  (run 25).
 * The promise that the four handshake outputs are low by the third ``clk`` edge
   after ``rst_n`` falls rests on about 87 ps from clear to output in the reset
   synchronizer, taken from the kit library, which no timer checks, and on 10 ps
   of slack on the paths from ``u_core_reset_sync`` to the four ports, which run
-  22 meets with +124.4 ps at SS (``make reset-ports``). No gate-level
+  25 meets with +143.5 ps at SS (``make reset-ports``). No gate-level
   simulation with delays of a fall just before an edge has been run. The
   minimum reset pulse of 30 to 40 ps is likewise taken from the kit library and
   not checked.
-* Run 22 met hold by 3.4 ps in the block alone. The plan expects hold paths
+* Run 25 met hold by 6.2 ps in the block alone. The plan expects hold paths
   inside the block to read 4 to 6 ps worse in flat timing of a top level, and
   sets the ECO's hold margin at 5 ps for that.
 * Only the ``func`` and ``shift`` modes are constrained and signed off. A capture

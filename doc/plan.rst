@@ -634,8 +634,8 @@ fall as they would after a clock edge at the synchronizer, about 10 ps later,
 so a receiver that meets the port budget sees them low at edge n + 2, the third
 edge counted from the fall. This needs the paths from ``u_core_reset_sync`` to
 the four ports to keep 10 ps of slack. ``make reset-ports`` times them at SS on
-the final database and fails below 10 ps. Run 22 gave +124.4 ps (``bev_valid``)
-to +135.3 ps.
+the final database and fails below 10 ps. Run 25 gave +143.5 ps (``bev_valid``)
+to +153.0 ps.
 
 The synchronizer stays clear while ``rst_n`` is low and releases on the second
 edge after the rise, so the ports stay low until the core has left reset. This
@@ -702,7 +702,8 @@ stayed near the mean once routed, but in the hold check at SS its late arrival
 stands 45 ps after the port reference's early arrival, mostly the 5% OCV on
 about 350 ps of insertion, which a bare port wire does not cover. The head's
 hold therefore rests on the port buffer and on the repair after the tree and at
-global route.
+global route. Run 25, the first full run with the port buffers, met hold on
+every scan input with no ECO edit (``scan_in[2]`` at +7.2 ps at SS).
 
 Floorplan
 ---------

@@ -239,6 +239,15 @@ runs of the RTL alone, with no flow stage.
      - 0
      - port registers -23.8 to +27.4 ps about the mean at SS, against -19.6 to +48.3 before the step
      -
+   * - 25
+     - ``make signoff`` from a clean checkout of commit abc5a2e
+     - GDS; the ECO had no edit; sign-off on the final database (SIGNOFF OPEN, release run)
+     - +21.6 at sign-off (+23.5 at the ECO's extraction)
+     - 0
+     - +6.2 at sign-off; 344 endpoints at global route (570 buffers)
+     - 0
+     - 0 routing markers; drc and lvs passed; port skew 25.8 ps
+     - 8,146 (57,462 cells)
    * - B1
      - rate attempts 2 and 3 on copies of the tree (``runs/15_rate_attempts.rst``)
      - design and bench only; ``test=alternating`` 8.4444 and 8.2222 cycles per entry against 8.0, not adopted

@@ -7,54 +7,52 @@ and sends one 256-bit beat of INT8 results per BEV grid cell over valid/ready. I
 is built as one flat ASAP7 hard macro, `bgu`, at 1,066 MHz (0.938 ns) with ten
 kit SRAM macros.
 
-![Routed layout of run 22, cells coloured by unit (flow/layout_image.py)](runs/layout_routed.png)
+![Routed layout of run 25, cells coloured by unit (flow/layout_image.py)](runs/layout_routed.png)
 
-The block has been taken from RTL to GDS and through whole sign-off runs in
-both modes at every corner, most recently by `make signoff` from a clean
-checkout (run 22). It is not signed off, and release 1.0 has not been cut. On run
-22's final database sign-off read SIGNOFF FAIL, 22 checks passed. One check
-fails on the design: the port registers of `clk` spread 51.0 ps about the mean
-arrival at SS against 46.9 ps. The other failure was a stale pending row for the
-hold miss that the ECO mended, and that row is gone. The bench run of a dense
-chunk after a short one misses the rate (37.7 cycles x lanes against 32), a limit
-of the required ROB organisation that one RTL change narrowed but did not close.
-Both stand in `signoff/pending`.
+The block has been taken from RTL to GDS and through a whole sign-off run in
+both modes at every corner by `make signoff` from a clean checkout (run 25, the
+release run). It is not signed off. Sign-off read SIGNOFF OPEN on run 25's final
+database: 25 checks passed and nothing failed outside `signoff/pending`. The
+four pending rows are one miss, the bench run of a dense chunk after a short
+one (`test=alternating`), which misses the rate after three attempts (37.7
+cycles x lanes against 32), and the gate-level, coverage and mutant checks that
+cannot run on the full bench while it misses. Release 1.0 is cut from run 25
+(see Release 1.0 below).
 
 ## Targets and measured results
 
-Layout, timing and power figures are from run 22 of `runs/runs.rst`: `make
-signoff` from a clean checkout of commit 1bd0bc4, with the default settings, and
-`signoff run signoff/bgu.toml` on its final database after the ECO, with extracted
-parasitics, 5% OCV and the specification's uncertainty (`runs/signoff.csv`).
-Figures marked "router's database" come from the final stage and sign-off run by
-hand on the database before the ECO, while the ECO routed. SRAM timing and power
-rest on typical-only views and are estimates. Figures marked run 18 come from
-run 18 (commit 82aea95), where run 22 has not repeated them.
+Every figure is from run 25 of `runs/runs.rst` unless the row says otherwise:
+`make signoff` from a clean checkout of commit abc5a2e with the default
+settings, and `signoff run signoff/bgu.toml` on its final database with
+extracted parasitics, 5% OCV and the specification's uncertainty
+(`runs/signoff.csv`). The ECO found nothing to repair, so the router's database
+is the final one. SRAM timing and power rest on typical-only views and are
+estimates.
 
-| target | specification | measured | state |
+| target | specification | measured (run 25) | state |
 |---|---|---|---|
-| throughput, cycles per entry x lanes | at most 32 | 32.0 on workload, uneven, sparse, one_per_cell and grouped_empty; 37.7 on alternating | open, listed miss |
-| bench runs on RTL and netlists | all pass | 15 of 16 bench items on RTL; gate-level 22 of 24, all but alternating, on the synthesized and final netlists (run 22); 22 of 22 without alternating (run 22, router's database) | open, alternating |
-| line and branch coverage | 90% each | 100% and 99.1% (bench without alternating, run 22, router's database) | met, in CI |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (bench without alternating, run 22, router's database) | met, in CI |
-| setup slack, func and shift | not negative | +23.9 ps at SS (run 22; +2.5 ps on the router's database) | met |
-| hold slack, func and shift | not negative | +3.4 ps (run 22; -16.2 ps at SS on `scan_in[1]` on the router's database, mended by the ECO's hold buffer) | met |
-| port buffers | a cell between each port and its logic | passed (run 22; `scan_in[1]` failed on the router's database) | met |
-| port registers around the mean arrival | 5% of the period or 30 ps | 51.0 ps at SS (limit 46.9), 50 of 683 registers over (run 22); 41.9 ps in run 18 | open |
-| clock pin slew at TT | at most 60 ps | passed (run 22); 32.6 ps in run 18 | met |
-| slew, capacitance, fanout | Liberty's limits | no violation (run 22) | met |
-| routing, DRC, LVS | no marker | no routing marker; drc and lvs passed (run 22) | met |
-| static IR drop per rail, both bump phases | at most 3% | even VDD 1.77%, VSS 2.38% (run 22); odd VDD 2.57%, VSS 1.90% (run 18) | met |
-| power on the workload, SS | none set | 89.3 mW (run 22) | recorded |
+| throughput, cycles per entry x lanes | at most 32 | 32.0 on workload, uneven, sparse, one_per_cell and grouped_empty; 37.7 on alternating | open, listed miss after three attempts |
+| bench runs on RTL and netlists | all pass | 15 of 16 bench items on RTL; gate-level 22 of 24, all but alternating, on the synthesized and final netlists; 22 of 22 on `bgu_function.toml` | open, alternating |
+| line and branch coverage | 90% each | 100% and 99.1% (bench without alternating) | met, in CI |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (bench without alternating) | met, in CI |
+| setup slack, func and shift | not negative | +21.6 ps at SS, +154.4 at TT, +218.3 at FF | met |
+| hold slack, func and shift | not negative | +7.2 ps at SS, +16.1 at TT, +6.2 at FF | met |
+| port buffers | a cell between each port and its logic | passed | met |
+| port registers around the mean arrival | 5% of the period or 30 ps | 25.8 ps at SS (limit 46.9), none of 683 over | met |
+| clock pin slew at TT | at most 60 ps | 39.9 ps | met |
+| slew, capacitance, fanout | Liberty's limits | no violation | met |
+| routing, DRC, LVS | no marker | no routing marker; drc and lvs passed | met |
+| static IR drop per rail, both bump phases | at most 3% | even VDD 1.77%, VSS 2.39%; odd VDD 2.57%, VSS 1.90% | met |
+| power on the workload, SS | none set | 89.6 mW | recorded |
 | starting utilization and die | 53% at 4:1, die at most 30,224 um2 | 53.0% at RTL freeze, core 336.96 x 84.24 um, die 30,223.8 um2 | met, outline frozen |
-| cells | about 50,000 placed | 54,020 synthesized; cell area 8,121.8 um2 (run 22) | see doc/plan.rst |
-| SLVT share | at most 35% | 10.9% of 57,243 cells (run 22, router's database) | met |
-| lane registers in their band | at least 98% | 1,028 of 1,028 after detailed placement and after routing (run 22, router's database) | met |
-| scan chains shift on the final netlist | every chain | 4 of 4, 2,852, 2,852, 2,852 and 74 flops (run 22, router's database) | met |
-| reset X check on the final netlist | no unknown control output | none, with the kit's cell models (run 22, router's database) | met |
-| reset to the handshake outputs | 10 ps of slack for the third-edge promise | +124.4 to +135.3 ps at SS (run 22, router's database) | met |
-| hand-off views against the block | every item | every item passes, LEF obstructions over the whole outline (run 22, router's database) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 22 (clocks, and a stale pending row for hold; alternating open) | open |
+| cells | about 50,000 placed | 54,020 synthesized; 57,462 in the final database; cell area 8,146 um2 | see doc/plan.rst |
+| SLVT share | at most 35% | 10.8% of 57,462 cells | met |
+| lane registers in their band | at least 98% | 1,028 of 1,028 after detailed placement and after routing | met |
+| scan chains shift on the final netlist | every chain | 4 of 4, 2,852, 2,852, 2,852 and 74 flops | met |
+| reset X check on the final netlist | no unknown control output | none, with the kit's cell models | met |
+| reset to the handshake outputs | 10 ps of slack for the third-edge promise | +143.5 to +153.0 ps at SS | met |
+| hand-off views against the block | every item | every item passes; the wrapper timed from LEF and Liberty meets every budget | met |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 passed, open only the four `test=alternating` rows | open, listed miss |
 
 ## RTL freeze
 
@@ -62,6 +60,37 @@ The RTL was frozen at commit 54beeec, and the outline derived from it is a core
 of 336.96 x 84.24 um in a die of 341.28 x 88.56 um (doc/plan.rst, Outline). One
 change has been made since, in commit d29b0e7: the ROB hands its buffer to the
 next chunk cell by cell, for the rate finding 18 of doc/design_review.rst.
+
+## Release 1.0
+
+Release 1.0 is the tag `v1.0`, on the commit that carries this note. Its RTL,
+constraints, flow and sign-off configuration are those of commit abc5a2e, from
+which run 25 built the block; the commits after it change records and documents
+only. Chip integration takes the views that `make views` writes from the final
+database (GDS, abstract LEF, Liberty at SS, TT and FF, the final netlist, SPEF
+at each corner and the SDC of both modes), the slice placement scripts
+`flow/lane_bands.tcl` and `flow/lane_order.tcl` with their check
+`scripts/slice_bands.py` (doc/plan.rst, Lane bands), doc/integration.rst and the runs record.
+
+The block is not signed off. Release 1.0 is cut from run 25's whole `signoff
+run signoff/bgu.toml`, whose verdict was SIGNOFF OPEN with exactly the four rows
+of `signoff/pending`, all one listed miss:
+
+| pending row | why it is open |
+|---|---|
+| `bgu:bench:run/test=alternating` | a 64-entry chunk of one entry per cell between 16-entry chunks runs at 9.4278 cycles per entry against 8; three attempts did not meet the rate (runs/15_rate_attempts.rst) |
+| `bgu:gatesim:*/test=alternating` | the same run misses its rate on the synthesized and final netlists; every other run passes on both |
+| `bgu:coverage:run` | cannot run while the rate run fails; 100% of lines and 99.1% of branches on the other eleven runs |
+| `bgu:mutants:run` | cannot run while the rate run fails; 30 of 30 and 18 of 20 in control on the other eleven runs |
+
+`signoff run signoff/bgu.toml --release`, which allows nothing open, read
+SIGNOFF FAIL on the same database, 25 checks passed and failed exactly bench,
+gatesim, coverage and mutants, the four checks of these rows.
+
+Known limits, besides the rate miss: the SRAM views are typical only, so timing
+and power through the SRAMs are estimates; the static drop rests on an assumed
+bump array that a chip bump map must confirm; LANES is 4, so the requirement's
+eight lane bands are four; and an ECO with edits routes every signal net again.
 
 ## Layout of the repository
 
@@ -99,15 +128,14 @@ SIGNOFF PASS from `signoff` signs the block off.
 | `make checks`, `make scan-shift` | the project's own checks and the scan shift on the placed database |
 | `make reset-ports` | the slack at SS from the core reset synchronizer to the four handshake outputs, on the final database with the views' parasitics |
 
-`make signoff` from a clean checkout of commit 1bd0bc4 (run 22, 8 threads)
-built the block from the RTL to the end of detailed route in 2 h 28 min, 1 h 50
-min of it in detailed route. Its ECO then found one setup endpoint under its
-5-ps margin and one hold miss on extracted parasitics, made two edits, and
-routed every signal net again in 1 h 49 min with no marker. The final stage and
-sign-off on the router's database were run by hand beside it: the final stage
-took about 15 min, `signoff run` 32 min and the views with their check about 10
-min. A clean CI run takes about 19 minutes. Build results go to
-`build/`, which is not committed.
+`make signoff` from a clean checkout of commit abc5a2e (run 25, 8 threads, build
+folder empty) took 3 h 27 min. It reached the end of detailed
+route in 2 h 24 min, 1 h 47 min of it in detailed route, and its ECO found
+nothing to repair. `signoff run` then took 25 min, and the second bump phase, the
+function checks, the scan shift, the layout checks and the views took the rest.
+An ECO with edits routes every signal net again and adds about 1 h 50 min (run
+22). A clean CI run takes about 15 minutes. Build results go to `build/`, which
+is not committed.
 
 `signoff/bgu_function.toml` is `signoff/bgu.toml` with the bench of
 `signoff/design_function.json`, which leaves out `test=alternating`. While that
@@ -116,26 +144,13 @@ mutants on the full bench, so these are judged on the other eleven runs there.
 
 ## Open items
 
-- Hold and port buffer: on the router's database `scan_in[1]` reached the head
-  of chain 1 with no cell between and missed hold by 16.2 ps at SS. The ECO saw
-  it on extracted parasitics and put a hold buffer there, and the final database
-  passes both. The global route stage's repair had not seen it.
-  `flow/scan_restitch.tcl` now buffers every scan input that meets its first
-  flop directly; that has been run through global route only (run 23).
-- Port skew: the port registers of `clk` spread 50.8 ps about the mean arrival at
-  SS (limit 46.9) in run 22, against 41.9 ps in run 18 and -12.4 to +18.1 ps on
-  the tree stage's estimate. Once routed, the fetch and gather registers are
-  clocked 16 to 20 ps later against the mean than the estimate gave (up to 49
-  ps). The clock report on the global route's parasitics already reads +48.3
-  ps, but the flow judges port skew only at the tree stage.
-- Setup margin: +23.9 ps at SS after the ECO, +2.5 ps on the router's database,
-  on `mem_rvalid` to `u_fetch/mem_araddr`, port paths that move with the port
-  registers' clock. `runs/signoff.csv` now holds run 22's final database.
+- Setup margin: +21.6 ps at SS, on `mem_rvalid` to `u_fetch/mem_araddr`, port
+  paths whose capture registers the global route stage moves up the clock tree
+  to hold the port skew (runs/16_port_leaves_and_release.rst).
 - ECO: with edits, the detailed router cannot keep the other nets' wires. Run 19
   removed only the six changed nets' wires and still read 698,576 markers at 30%
   of the first pass, so `flow/eco.tcl` routes every signal net again. In run 22
-  that took 1 h 49 min and left no marker. A `make signoff` whose ECO has
-  edits therefore runs about six hours, by run 22's stage times.
+  that took 1 h 49 min and left no marker. Run 25's ECO had no edits.
 - Rate: `test=alternating` (64-entry chunks of one entry per cell between
   16-entry chunks) measures 9.43 cycles per entry against 8. Writeback must read
   the dense chunk's 64 cells in grid order from one single-port macro, and the
