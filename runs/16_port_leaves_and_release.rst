@@ -173,7 +173,8 @@ The three worst setup paths at SS are all ``mem_rvalid`` to the ``mem_araddr``
 registers (+21.6, +22.0 and +22.1 ps for bits 11, 22 and 14). The input's
 budget leaves 0.420 ns after the port reference, a hold buffer and the input
 buffer take 0.136 ns, and six cells of the fetch's request logic take 0.270 ns,
-one of them a buffer on a 58-pin net. The capture registers are among those
+one of them a buffer on a 58-pin net. Sign-off's report gives each stage's
+cell and wire delay as one figure, so the split between them was not read. The capture registers are among those
 that the step moved up (``port_clock_buffer_20``). Retiming ``mem_rvalid`` through a register in the fetch
 would free these paths, at a cycle of read latency.
 
