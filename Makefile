@@ -44,7 +44,7 @@ synth: $(STAMPS)/synth.done
 # KEEP_NETLIST=1 takes the last synthesized netlist as it is, without looking at the RTL
 $(STAMPS)/floorplan.in: $(if $(KEEP_NETLIST),,$(STAMPS)/synth.done) FORCE
 	@$(STAMP) $@ $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(COMMON) flow/floorplan.mk \
-		flow/die_size.tcl flow/macro_place.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+		flow/die_size.tcl flow/revision_keep.tcl flow/macro_place.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.in
 	$(ORFS) do-floorplan
@@ -54,7 +54,7 @@ floorplan: $(STAMPS)/floorplan.done
 
 # GLOBAL PLACEMENT
 $(STAMPS)/gplace.in: $(STAMPS)/floorplan.done FORCE
-	@$(STAMP) $@ $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(COMMON) flow/place.mk flow/lane_bands.tcl flow/lane_order.tcl flow/scan_stitch.tcl flow/post_gplace.tcl
+	@$(STAMP) $@ $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(COMMON) flow/place.mk flow/lane_bands.tcl flow/lane_order.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/post_gplace.tcl
 
 $(STAMPS)/gplace.done: $(STAMPS)/gplace.in
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -156,6 +156,8 @@ checks:
 	$(PYTHON) scripts/utilization.py $(PLACED_DEF)
 	$(PYTHON) scripts/slvt_share.py $(PLACED_DEF)
 	$(PYTHON) scripts/slice_bands.py $(PLACED_DEF)
+	$(PYTHON) scripts/spare_cells.py $(PLACED_DEF) $(OWN_REPORTS)/spare_cells.txt
+	$(PYTHON) scripts/revision_field.py $(PLACED_DEF)
 
 # CI: through global placement, failing on constraint, macro and supply faults
 ci-flow: $(STAMPS)/gplace.done
@@ -163,6 +165,8 @@ ci-flow: $(STAMPS)/gplace.done
 	@! sed -n '/CI-CONSTRAINTS-BEGIN/,/CI-CONSTRAINTS-END/p' $(LOGS)/ci_checks.log | grep -E "(ERROR|WARNING) STA-"
 	$(PYTHON) scripts/check_floorplan.py $(OWN_REPORTS)/3_3_place_gp.def --config flow/floorplan.mk --skip-halos
 	$(PYTHON) scripts/utilization.py $(OWN_REPORTS)/3_3_place_gp.def
+	$(PYTHON) scripts/spare_cells.py $(OWN_REPORTS)/3_3_place_gp.def $(OWN_REPORTS)/spare_cells.txt
+	$(PYTHON) scripts/revision_field.py $(OWN_REPORTS)/3_3_place_gp.def
 
 # Scan shift through every chain of the placed design (about 5 minutes, one thread)
 scan-shift: $(STAMPS)/place.done

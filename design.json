@@ -14,6 +14,7 @@
     "rtl/bgu_lane.sv",
     "rtl/bgu_rob.sv",
     "rtl/bgu_writeback.sv",
+    "rtl/bgu_revision.sv",
     "rtl/bgu_regs.sv",
     "rtl/bgu.sv"
   ],

@@ -93,6 +93,8 @@ signoff:
 		"utilization=$(PYTHON) scripts/utilization.py $(FINAL_DEF)" \
 		"slvt_share=$(PYTHON) scripts/slvt_share.py $(FINAL_DEF)" \
 		"slice_bands=$(PYTHON) scripts/slice_bands.py $(FINAL_DEF)" \
+		"spare_cells=$(PYTHON) scripts/spare_cells.py $(FINAL_DEF) $(OWN_REPORTS)/spare_cells.txt" \
+		"revision_field=$(PYTHON) scripts/revision_field.py $(FINAL_DEF)" \
 		"views=$(SUBMAKE) -j3 views VIEW_FLOW=" \
 		"views_check=$(SUBMAKE) views-check" \
 		"reset_ports=$(SUBMAKE) reset-ports"

@@ -272,23 +272,78 @@ applies, but the run measures 9.4278 cycles per entry (37.7 x lanes against
 32). The frozen RTL, which handed over whole buffers with an early release,
 measured 9.6500 (38.6).
 
-Writeback must read the dense chunk's 64 cells in grid order from one
-single-port macro per slot, which takes 256 cycles, while the short chunk
-gathers in 128. The first tile of the next dense chunk names cells spread over
-the whole grid, the highest near cell 60, so the gather waits about 110 cycles a
-pair (754 cycles a pair against 640).
+The specification's condition allows 80 x 32 / LANES cycles for a pair of
+chunks, 640 at 4 lanes and 320 at 8, and the run takes 754 at 4 lanes. We can
+bound the case from the counts in the bench. The dense chunk fills all 64
+cells, each in one slot drawn at random, so its ROB buffer holds 256 rows. A row
+takes one macro cycle to be written by the gather and one to be read by
+writeback. Over a pair the two macros of that buffer see these 256 reads and
+the 256 writes of the next dense chunk, about 256 cycles each, so the macro
+ports alone would allow the rate at both lane counts.
+
+The order of the accesses is what limits the run. Writeback starts the dense
+buffer once the chunk's last row is written. The short chunk then gathers into
+the other buffer for 16 x 32 / LANES cycles (128 at 4 lanes), and the dense
+buffer's macros are free for reads in that time. The next dense chunk's first
+tile issues its group 0 passes over another 15 x 8 / LANES cycles, and a pass
+may write its row only after writeback has read the same row of the dense
+chunk. The tile names 16 of the 64 cells at random, the highest being cell 60
+on average (16 x 65 / 17 - 1). Writeback must reach that cell within the window:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - writeback reads of the dense chunk
+     - cycles before cell 60
+     - LANES = 4, window 128 to 158
+     - LANES = 8, window 64 to 79
+   * - one cell at a time in grid order (the RTL)
+     - 240
+     - short by 82 to 112
+     - short by 161 to 176
+   * - both slot macros at once, each in grid order
+     - about 120
+     - 8 to 38 to spare
+     - short by 41 to 56
+
+With one cell at a time the run cannot reach the rate at either lane count, and
+the measured loss of 114 cycles a pair is close to the top of that range. A
+buffer start before the chunk's last pass would gain at most 4 x 32 / LANES
+cycles (32 at 4 lanes), because grid order stops at the lowest cell of the last
+tile, cell 3 on average, until its group 3 row is written in the chunk's last
+4 x 32 / LANES cycles. That still leaves at least 50 cycles a pair at 4 lanes.
+
+Reading both slot macros at once meets the bound at 4 lanes only, and its
+margin assumes an even split of the slots. The slot of cell 60 holds 30 of the
+cells below it on average, with a spread of about 4 cells (16 cycles), which is
+as large as the margin, and a single pair that waits puts the figure above 8.0.
+A buffer start before the last pass would add up to 32 cycles. The beats must
+still leave in grid order, so the output FIFO would hold those of the macro that
+runs ahead. A third ROB buffer would meet the rate at 4 lanes with room to
+spare. Each buffer is then written again only after the two chunks that follow
+it have been gathered, and writeback reads 4 rows for each of the 80 occupied
+cells of a pair, which is 320 cycles against 640 at 4 lanes and against 320 at
+8. It adds two 256x128 macros.
+
+By this bound, the specification's condition and the organisation that it
+names, two ROB buffers of one single-port macro per slot read in grid order,
+hold together for this run only with both slot macros read at once, and then
+without a margin for the random slots. For the case to pass, either the
+condition or the organisation has to change, and that choice is one for the
+specification.
 
 A variant of the run with the cells in grid order (tile i holding cells 16 i to
-16 i + 15) takes 646 cycles a pair against 640 (8.0750 cycles per entry). The
-last 6 cycles are in the sorter and the fetch. In the 128 cycles of the one-tile
-chunk the next dense chunk must be taken in, its first tile requested about 10
-cycles after sealing, the 40-cycle latency waited out and 16 beats filled, about
-134 cycles in all.
+16 i + 15) takes 646 cycles a pair against 640 (8.0750 cycles per entry). Its
+first tile needs only cells 0 to 15, which writeback has read 64 cycles after it
+starts. The last 6 cycles are in the sorter and the fetch. In the 128 cycles of
+the one-tile chunk the next dense chunk must be taken in, its first tile
+requested about 10 cycles after sealing, the 40-cycle latency waited out and 16
+beats filled, about 134 cycles in all.
 
-A read order not tied to the grid or a third ROB buffer would remove the wait,
-but both fall outside the required organisation of two buffers of one
-single-port macro per slot. Three attempts were made within it, and only the
-first, the cell-by-cell handover above, is in the RTL:
+A read order not tied to the grid would also remove the wait, but like a third
+buffer it falls outside the required organisation. Three attempts were made
+within it, and only the first, the cell-by-cell handover above, is in the RTL:
 
 * Pairing one-slot cells in writeback at 4 lanes, with a 6-beat output FIFO,
   reads the dense chunk in about 175 cycles instead of 256 and measures 8.4444.
@@ -297,14 +352,16 @@ first, the cell-by-cell handover above, is in the RTL:
   measures 8.2222 (8.19 to 8.38 over five seeds).
 
 Both cost about 11,000 cells in writeback, and neither meets the rate, so
-neither is adopted. About 18 cycles a pair remain, because the 64 cells are
-still read in grid order in about 170 cycles while the next dense chunk starts
-128 cycles after the dense gather ends. Removing them would need writeback to
-start on a buffer before the chunk's last pass. A duplicate in the last tile
-must still leave the entry gathered last in its slot, so one written bit per
-{cell, slot} would not be enough, and this was not attempted. The case stands
-as a listed miss in ``signoff/pending``, and ``runs/15_rate_attempts.rst`` holds
-the measurements.
+neither is adopted. Pairing reads two cells together only when they are
+neighbours in grid order and lie in opposite slots, a narrow form of reading
+both slot macros at once. About 18 cycles a pair remain, because the 64 cells
+are still read in grid order in about 170 cycles while the next dense chunk
+starts 128 cycles after the dense gather ends. Removing them would need
+writeback to start on a buffer before the chunk's last pass. A duplicate in the
+last tile must still leave the entry gathered last in its slot, so one written
+bit per {cell, slot} would not be enough, and this was not attempted. The case
+stands as a listed miss in ``signoff/pending``, and ``runs/15_rate_attempts.rst``
+holds the measurements.
 
 What limits 8 lanes
 ~~~~~~~~~~~~~~~~~~~
@@ -704,6 +761,121 @@ about 350 ps of insertion, which a bare port wire does not cover. The head's
 hold therefore rests on the port buffer and on the repair after the tree and at
 global route. Run 25, the first full run with the port buffers, met hold on
 every scan input with no ECO edit (``scan_in[2]`` at +7.2 ps at SS).
+
+Spare cells
+-----------
+
+The block carries spare cells, so that a late fix can be made in the metal
+layers alone. A fix late in a block like this is a few gates and one or two
+registers in a control unit: a missed condition in the sorter's seal, a fetch
+request held one cycle longer, a status bit of the register port, or a writeback
+flag. One cluster holds what such a fix needs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - use
+   * - ``INVx1``
+     - 2
+     - inversion, and the select of a mux built from ``AO22x1``
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - two-input terms
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - complex terms
+   * - ``AO22x1``
+     - 1
+     - a 2-input mux with one inverter, because the kit has no mux cell
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - a repeater or a delay on a changed net
+   * - ``SDFHx1``
+     - 2
+     - registers, of the kind every functional register is
+   * - ``ICGx1``
+     - 1
+     - a clock gate
+   * - ``TIELOx1``
+     - 1
+     - the cluster's own tie cell
+
+A cluster is 2.30 um2 in two rows, 4.7 um wide. We place 34 clusters, 78 um2 in
+all, which is 1% of the 8,146 um2 of standard cells of run 25. Each cluster
+serves one fix of the kind above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - unit
+     - clusters
+     - reason
+   * - sorter, writeback
+     - 7 each
+     - the largest control units
+   * - fetch, register port
+     - 5 each
+     - control only; the port's last cluster sits among its ``reg_clk`` registers
+   * - gather, ROB
+     - 3 each
+     - small control
+   * - each lane
+     - 1
+     - datapath, inside the lane's fence
+
+``flow/spare_cells.tcl`` creates them after global placement. It splits each
+unit's cells, as placed, into equal shares from west to east, and looks for a
+free place for one cluster near the middle of each share, in rows that hold no
+fixed cell and outside every other lane's fence. The cells are fixed (FIRM) at
+that place, so that legalization and every later step places around them. The
+inputs of the gates, the clock gate and the registers' D hang on the cluster's
+``TIELOx1``, and outputs stay open. Names begin with ``spare_`` and contain no
+``/``, so the lane band check never takes a spare for a lane register. The gates,
+the tie cells and the tie nets are dont_touch, so that no repair buffers,
+resizes or removes them. The flow writes the cells with their places to
+``spare_cells.txt`` beside its reports.
+
+Spare registers
+~~~~~~~~~~~~~~~
+
+The kit's scan flop has no reset, the scan stitch takes every scan flop it
+finds, and the scan shift check fails on a scan flop on no chain. A dont_touch
+flop also stops the tree builder (ODB-0370). The spare registers are therefore
+scan flops like the others:
+
+* each is clocked from the clock of the nearest twenty registers of its unit,
+  gated or not, and the tree builder balances it with them;
+* ``SE`` is on ``scan_enable``, and the stitch and the restitch after the tree
+  put it on a chain like any register, so the scan shift check covers it;
+* ``D`` is on the cluster's tie cell, and ``QN`` drives only the next scan input;
+* they are fixed in place but not dont_touch. Nothing in the flow resizes a
+  register whose data input is constant, and ``scripts/spare_cells.py`` fails if
+  one was.
+
+A fix that uses a spare register moves its ``D`` from the tie net to the new
+logic. Its reset, where the fix needs one, must be built from spare gates into
+``D``.
+
+Revision field
+~~~~~~~~~~~~~~
+
+The version field of the ID register (bits 15:8) comes from ``bgu_revision``, a
+wrapper that instantiates one kit tie cell per bit, ``TIEHIx1`` for a one and
+``TIELOx1`` for a zero. Synthesis keeps them as they are. The stock floorplan step
+repairs tie fanout by replacing every tie cell that drives a net with new ones
+beside its loads. With the wrapper's cells left free, the repair replaced all
+eight of them (27 new ``TIELOx1`` against 20). ``flow/revision_keep.tcl`` runs
+before that repair and sets the eight cells and their nets dont_touch, and the
+repair then leaves them. After global placement ``flow/spare_cells.tcl`` fixes
+each one at a free place and puts the opposite tie cell beside it
+(``spare_revision_0`` to ``spare_revision_7``). A change of value is then a
+change of wires and vias only. ``scripts/revision_field.py`` confirms on the
+final layout that each bit is driven by its wrapper's tie cell with its
+opposite beside it.
 
 Floorplan
 ---------

@@ -1,4 +1,4 @@
-export PRE_FLOORPLAN_TCL = $(BGU_ROOT)/flow/die_size.tcl
+export PRE_FLOORPLAN_TCL = $(BGU_ROOT)/flow/revision_keep.tcl
 export MACRO_PLACEMENT_TCL = $(BGU_ROOT)/flow/macro_place.tcl
 export IO_CONSTRAINTS = $(BGU_ROOT)/flow/pins.tcl
 export PDN_TCL = $(BGU_ROOT)/flow/pdn.tcl

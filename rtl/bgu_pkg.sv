@@ -37,6 +37,8 @@ package bgu_pkg;
   localparam logic [5:0] ADDR_SPILL = 6'h23;
   localparam logic [5:0] ADDR_CHUNKS = 6'h24;
   localparam logic [5:0] ADDR_READ_ERR = 6'h25;
-  localparam logic [31:0] ID_VALUE = {16'h4247, 8'h01, 8'(LANES)};
+  localparam logic [15:0] ID_PRODUCT = 16'h4247;
+  localparam logic [7:0] ID_VERSION = 8'h01;     // drawn as tie cells in bgu_revision
+  localparam logic [31:0] ID_VALUE = {ID_PRODUCT, ID_VERSION, 8'(LANES)};
 
 endpackage

@@ -82,6 +82,7 @@ module bgu_regs
   logic        local_access;
   logic        core_reset_status;
   logic [31:0] local_rdata;
+  logic [7:0]  version;
 
   bgu_sync u_active_sync (
     .clk   (reg_clk),
@@ -116,7 +117,9 @@ module bgu_regs
 
   assign core_reset_status = !core_pin_rst_n || reset_pending || !core_active_sync;
   assign local_access = (reg_addr == ADDR_ID) || (reg_addr == ADDR_CORE);
-  assign local_rdata = (reg_addr == ADDR_ID) ? ID_VALUE : {31'd0, core_reset_status};
+  assign local_rdata = (reg_addr == ADDR_ID) ? {ID_PRODUCT, version, 8'(LANES)} : {31'd0, core_reset_status};
+
+  bgu_revision #(.VALUE(ID_VERSION)) u_revision (.value(version));
 
   // A core reset withdraws the request, which is raised again once the core is back, because
   // the core takes only a request raised after its reset ends

@@ -17,7 +17,8 @@ MACROS = {
     "fakeregfile_128x64": ROOT / "sim" / "fakeregfile_128x64.sv",
     "fakeram_256x128": ROOT / "sim" / "fakeram_256x128.sv",
 }
-MODELS = {**MACROS, "ICGx1_ASAP7_75t_L": ROOT / "sim" / "asap7_cells.sv"}
+CELL_MODELS = ROOT / "sim" / "asap7_cells.sv"
+MODELS = {**MACROS, **{name: CELL_MODELS for name in ("ICGx1_ASAP7_75t_L", "TIEHIx1_ASAP7_75t_L", "TIELOx1_ASAP7_75t_L")}}
 TIME_LIMIT = 120
 FINISH = re.compile(r"^\S+:\d+: \$finish called at \d+ \(\w+\)$")
 
@@ -73,7 +74,7 @@ def elaborate(build):
     # The pmux and bwmux cells are split into plain muxes, because the case statement
     # that write_verilog emits for a pmux takes its default on an unknown select.
     blackboxes = " ".join(f"--blackboxed-module {name}" for name in MODELS)
-    files = " ".join(str(path) for path in sources + list(MODELS.values()))
+    files = " ".join(str(path) for path in sources + sorted(set(MODELS.values())))
     script = build / "elaborate.ys"
     script.write_text(
         f"read_slang --threads 2 --ignore-assertions --top {design['top']} {blackboxes} {files}\n"
@@ -249,7 +250,7 @@ def check_rtl(build, netlist):
     else:
         netlist = elaborate(build)
     inspect(netlist, MODELS)
-    simulate(netlist, build, MODELS.values())
+    simulate(netlist, build, sorted(set(MODELS.values())))
 
 
 def check_gates(build, netlist):
