@@ -46,6 +46,24 @@ def read_listing(path):
     return spares
 
 
+def enable_source(net, loads, pins_of, components, directions):
+    """Follow a net back through repair buffers and inverter pairs to the scan_enable port."""
+    inverted = False
+    for _ in range(32):
+        if net == "scan_enable":
+            return "inverted scan_enable" if inverted else net
+        drivers = [inst for inst, pin in loads.get(net, [])
+                   if inst in components and directions.get((components[inst].master, pin)) == "OUTPUT"]
+        if len(drivers) != 1:
+            return f"{len(drivers)} drivers on {net}, not from scan_enable"
+        master = components[drivers[0]].master
+        if not master.startswith(("BUF", "INV")):
+            return f"driven by {drivers[0]} ({master}), not from scan_enable"
+        inverted ^= master.startswith("INV")
+        net = pins_of[drivers[0]].get("A")
+    return "no scan_enable within 32 buffers"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=Path)
@@ -111,8 +129,9 @@ def main():
                 if net is None or net == tie_net:
                     faults.append(f"{name}: CLK on {net}")
             elif register and pin == "SE":
-                if net != "scan_enable":
-                    faults.append(f"{name}: SE on {net}, not scan_enable")
+                source = enable_source(net, loads, pins_of, design.components, directions)
+                if source != "scan_enable":
+                    faults.append(f"{name}: SE on {net}, {source}")
             elif register and pin == "SI":
                 if net is None or net == tie_net:
                     faults.append(f"{name}: SI on {net}, not on a chain")

@@ -9,7 +9,7 @@ CLUSTER = [("reg_0", "SDFHx1"), ("icg", "ICGx1"), ("tie", "TIELOx1"), ("inv_0", 
 INPUTS = {"ICGx1": ["CLK", "ENA", "SE"], "INVx1": ["A"], "NAND2x1": ["A", "B"], "AO22x1": ["A1", "A2", "B1", "B2"]}
 
 
-def layout(drop=None, used=None, moved=None, version_master="TIEHIx1", opposite_x=1.162):
+def layout(drop=None, used=None, moved=None, version_master="TIEHIx1", opposite_x=1.162, enable_driver=None):
     """A small DEF with one spare cluster, one logic cell and the eight version tie cells."""
     prefix = "spare_sorter_0"
     components = []
@@ -34,6 +34,11 @@ def layout(drop=None, used=None, moved=None, version_master="TIEHIx1", opposite_
             nets[f"{prefix}_tie_net"].append((f"{prefix}_{role}", pin))
     if used:
         nets["used"] = [(used, "Y"), ("u_logic", "A")]
+    if enable_driver:
+        # The register's enable comes from a repair buffer or a gate instead of the port
+        components.append(("enable_driver", f"{enable_driver}_ASAP7_75t_L", 22.0, 1.0, "PLACED"))
+        nets["scan_enable"] = [("PIN", "scan_enable"), ("enable_driver", "A")]
+        nets["enable_buffered"] = [("enable_driver", "Y"), (f"{prefix}_reg_0", "SE")]
 
     # Version 0x01: bit 0 high, the rest low
     for bit in range(8):
@@ -118,3 +123,14 @@ def test_revision_field_fail_on_distant_opposite(tmp_path):
     result = check(tmp_path, "revision_field.py", opposite_x=5.0)
     assert result.returncode == 1
     assert "spare_revision_0" in result.stdout and "is not beside" in result.stdout
+
+
+def test_spare_cells_pass_with_buffered_scan_enable(tmp_path):
+    result = check(tmp_path, "spare_cells.py", enable_driver="BUFx4")
+    assert result.returncode == 0, result.stdout
+
+
+def test_spare_cells_fail_on_enable_through_logic(tmp_path):
+    result = check(tmp_path, "spare_cells.py", enable_driver="NAND2x1")
+    assert result.returncode == 1
+    assert "spare_sorter_0_reg_0: SE on enable_buffered, driven by enable_driver" in result.stdout
