@@ -13,6 +13,8 @@ against run 14. Every fix that has landed is part of ``doc/plan.rst`` and
 ``doc/interface.rst``, and no requirement was eased. Finding 18 stands as a
 listed miss. Findings 19 and 20 are closed by run 18. Finding 21 rests on its
 timing argument, and the gate-level simulation with delays is still to come.
+Findings 23 to 26 come from a fourth round, on the plan for spare cells, the
+revision field and a metal-only ECO.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +224,10 @@ timing argument, and the gate-level simulation with delays is still to come.
        (38.6) before the change. Pairing measured 8.4444 and the release by
        slot and row 8.2222 (``runs/15_rate_attempts.rst``). With the cells in
        grid order a pair takes 646 cycles against 640. Listed miss in
-       ``signoff/pending``.
+       ``signoff/pending``. The plan bounds the case (A short chunk after a
+       dense one): read one cell at a time in grid order, writeback is 82 to
+       112 cycles a pair short of the window at 4 lanes, so the specification's
+       condition and the required organisation cannot both hold for this run.
    * - 19
      - Run 14 reads VSS 3.40% at chunk buffer 0 in the south-west corner, 44 um
        or more from the nearest VSS bump, and VDD 2.52% with a VDD bump above it.
@@ -283,3 +288,49 @@ timing argument, and the gate-level simulation with delays is still to come.
        from which the outline was derived.
      - ``signoff run`` placement, every cell within 30 um of a tap (passed, run
        14), ``flow/unit_cells.py``
+   * - 23
+     - The spare registers meet three tools that take every scan flop. The
+       stitch puts each scan flop it finds on a chain, the scan shift check fails
+       on a scan flop on no chain, and the tree builder stops at a dont_touch flop
+       (ODB-0370). A spare register kept off the chains and dont_touch would stop
+       the tree, and one left free but unstitched would fail the shift check.
+     - medium
+     - The spare registers are scan flops like every other register. Each is
+       clocked from the clock of its nearest twenty unit registers, has ``SE`` on
+       ``scan_enable`` and ``D`` on its cluster's tie cell, and is fixed in place
+       but not dont_touch. The stitch and the restitch after the tree chain it,
+       and the tree builder balances it with its neighbours. The plan gives the
+       treatment (Spare cells, Spare registers).
+     - ``scripts/spare_cells.py`` (clock, scan enable and chain of each spare
+       register), the scan shift check through every chain and the clock tree
+       on run RUN26
+   * - 24
+     - The stock floorplan step repairs tie fanout by replacing every tie cell
+       that drives a net with new ones beside its loads. It would replace the
+       revision field's eight tie cells, and a later change of the version
+       would then need new cells.
+     - high
+     - ``flow/revision_keep.tcl`` sets the eight cells and their nets dont_touch
+       before the floorplan step, and the repair leaves them. After global
+       placement the flow fixes each one in place with its opposite beside it.
+     - a floorplan without the script replaced all eight (plan, Revision field);
+       ``scripts/revision_field.py`` on the final layout of run RUN26
+   * - 25
+     - Run 25's database holds no spare cell, so a metal-only trial on it can
+       only add cells and cannot show that the ECO stage keeps the base layers.
+     - medium
+     - The metal-only trial is made on the routed database of the release run
+       that carries the spare cells, once that run exists.
+     - the metal-only trial on the release 1.1 database (not yet run)
+   * - 26
+     - The ECO stage inserts clock buffers, repairs slew and timing, removes and
+       places fillers and legalizes. Under a metal-only edit each of these adds
+       or moves cells, which breaks the frozen base layers.
+     - high
+     - The ECO stage has a metal-only mode that takes reconnections of existing
+       spare and tie cells only, skips filler removal, clock buffers, repair and
+       detailed placement, reports the slack of the touched paths instead of
+       repairing them, and fails if any instance is added, moved, resized or
+       removed.
+     - the metal-only mode of ``flow/eco.tcl`` (RUN26ECO); the trial on the
+       release 1.1 database (not yet run)

@@ -15,11 +15,14 @@ proc port_register_clock_pins {} {
       -endpoint_path_count 1000 -unique_paths_to_endpoint] {
     lappend register_pins [get_property $path_end startpoint]
   }
+  # Sorted by name, since the pin handles order by address, which differs from run to run
   set clock_pins {}
   foreach register_pin $register_pins {
-    lappend clock_pins {*}[get_pins -quiet -of_objects [get_cells -of_objects $register_pin] -filter "is_clock==1"]
+    foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $register_pin] -filter "is_clock==1"] {
+      dict set clock_pins [get_full_name $pin] $pin
+    }
   }
-  return [lsort -unique $clock_pins]
+  return [lmap name [lsort [dict keys $clock_pins]] {dict get $clock_pins $name}]
 }
 
 proc clock_report {file_name} {
@@ -35,7 +38,7 @@ proc clock_report {file_name} {
     dict for {corner values} $by_corner {
       set low [tcl::mathfunc::min {*}$values]
       set high [tcl::mathfunc::max {*}$values]
-      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set mean [expr {[tcl::mathop::+ {*}[lsort -real $values]] / [llength $values]}]
       dict set means $clock $corner $mean
       puts $report [format "%-8s %-6s %6d %9.1f %9.1f %9.1f %9.1f" $clock $corner [llength $values] \
         [expr {1e12 * $low}] [expr {1e12 * $mean}] [expr {1e12 * $high}] [expr {1e12 * ($high - $low)}]]

@@ -23,7 +23,7 @@ proc is_clock_buffer {iterm} {
 set late {}
 set port_pins [port_register_clock_pins]
 dict for {clock pins} $latencies {
-  set values [lmap {pin corners} $pins {dict get $corners slow}]
+  set values [lsort -real [lmap {pin corners} $pins {dict get $corners slow}]]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   foreach pin $port_pins {
     if {![dict exists $pins $pin]} continue
@@ -35,9 +35,13 @@ dict for {clock pins} $latencies {
 }
 
 # New leaves one level up
-# Only a buffer may be passed over, so that no register leaves its clock gate.
+# Only a buffer may be passed over, so that no register leaves its clock gate. Leaves and registers go in name
+# order, so that the new buffers are numbered and placed alike in every run.
 set ::port_leaf_buffers 0
-dict for {net_name registers} $late {
+foreach net_name [lsort [dict keys $late]] {
+  set registers [lsort -index 2 [lmap register [dict get $late $net_name] {
+    linsert $register end [[[lindex $register 0] getInst] getName]
+  }]]
   set leaf_driver [driver_of [$block findNet $net_name]]
   if {![is_clock_buffer $leaf_driver]} {
     puts "port_leaves: $net_name is not driven by a buffer, left as it is"
