@@ -254,6 +254,15 @@ foreach inst [$block getInsts] {
   lassign $place x y
   take $x $y [expr {$x + $width}] [expr {$y + $::row_height}]
   put $inst $x $y
+
+  # The floorplan's supply connection skips dont_touch cells, so the field's own cells are joined here
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      $iterm connect [$block findNet [dict get {POWER VDD GROUND VSS} [$iterm getSigType]]]
+    }
+  }
+  $inst setDoNotTouch 1
   set spare [odb::dbInst_create $block [master $opposite] "spare_revision_$bit"]
   foreach iterm [$spare getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
