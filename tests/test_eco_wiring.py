@@ -22,7 +22,7 @@ def run(tmp_path, after, planned="b\n"):
     (tmp_path / "eco_before.def").write_text(BEFORE)
     (tmp_path / "eco_after.def").write_text(after)
     (tmp_path / "eco_nets.txt").write_text(planned)
-    return subprocess.run([sys.executable, str(SCRIPT), str(tmp_path)], capture_output=True, text=True, timeout=60)
+    return subprocess.run([sys.executable, str(SCRIPT), "compare", str(tmp_path)], capture_output=True, text=True, timeout=60)
 
 
 def test_only_planned_nets_change(tmp_path):
@@ -50,6 +50,6 @@ def test_unparsed_def_fails(tmp_path):
 def test_missing_after_with_changed_database_fails(tmp_path):
     (tmp_path / "5_route_drt.odb").write_bytes(b"routed")
     (tmp_path / "5_route.odb").write_bytes(b"edited")
-    result = subprocess.run([sys.executable, str(SCRIPT), str(tmp_path)], capture_output=True, text=True, timeout=60)
+    result = subprocess.run([sys.executable, str(SCRIPT), "compare", str(tmp_path)], capture_output=True, text=True, timeout=60)
     assert result.returncode == 1
     assert "FAIL" in result.stdout
