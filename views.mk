@@ -27,7 +27,7 @@ VIEW_FILES = $(addprefix $(VIEW_OUT)/,bgu.gds bgu.lef bgu.v bgu_pg.v bgu_func.sd
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/bgu_$(corner).lib $(VIEW_OUT)/bgu_$(corner).spef)
 
 .PHONY: views signoff final-def
-.NOTINTERMEDIATE: $(VIEW_STAMPS)/timing_%.in
+.NOTINTERMEDIATE: $(VIEW_STAMPS)/timing_%.in $(VIEW_STAMPS)/sdc_%.in
 views: $(VIEW_FILES)
 
 $(VIEW_STAMPS)/db.in: $(VIEW_FLOW) FORCE
@@ -40,9 +40,18 @@ $(VIEW_STAMPS)/gds.in: $(VIEW_FLOW) FORCE
 $(VIEW_OUT)/bgu.gds: $(VIEW_STAMPS)/gds.in
 	cp $(VIEW_GDS) $@
 
-$(VIEW_OUT)/bgu_%.sdc: constraints/bgu_%.sdc
-	mkdir -p $(VIEW_OUT)
-	cp $< $@
+# Each mode's constraints are read on the database at SS and written back by the timer, with the port budgets'
+# reference pins resolved, so that the chip reads them without the sign-off helper.
+# The SPEF is order-only because the slow timing stamp already stands for it in the hash.
+$(VIEW_STAMPS)/sdc_%.in: $(VIEW_STAMPS)/db.in $(VIEW_STAMPS)/timing_slow.in FORCE
+	@$(STAMP) $@ $(VIEW_STAMPS)/db.in $(VIEW_STAMPS)/timing_slow.in constraints/bgu_$*.sdc /opt/signoff/sdc.tcl \
+		flow/views_sdc.tcl -- $(call corner_libs,SS)
+
+$(VIEW_OUT)/bgu_%.sdc: $(VIEW_STAMPS)/sdc_%.in | $(VIEW_OUT)/bgu_slow.spef
+	mkdir -p $(VIEW_LOGS)
+	env VIEW_DB=$(abspath $(VIEW_DB)) VIEW_SPEF=$(VIEW_OUT)/bgu_slow.spef VIEW_SDC=constraints/bgu_$*.sdc \
+		VIEW_SDC_OUT=$@ VIEW_PLATFORM=$(PLATFORM_DIR) VIEW_LIBS="$(call corner_libs,SS)" \
+		$(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(VIEW_LOGS)/sdc_$*.log
 
 # ABSTRACT AND NETLISTS
 $(VIEW_STAMPS)/layout.in: $(VIEW_STAMPS)/db.in FORCE

@@ -120,13 +120,44 @@ ps. Other corners follow from the Liberty views of the same run.
    * - ``bgu.v``, ``bgu_pg.v``
      - the final netlist, and the same with supply pins for LVS
    * - ``bgu_func.sdc``, ``bgu_shift.sdc``
-     - the block's constraints
+     - the block's constraints of the functional and the scan shift mode, as
+       the timer writes them back with the reference pins resolved
 
 The models are written from ``constraints/bgu_views.sdc``, which sets no driving
 cell and no OCV derate. A driving cell on the clock port would be counted into
-every arc, and the chip applies its own drivers and derates. The SDC files
-source ``/opt/signoff/sdc.tcl`` for the mean clock arrival, so that file must be
-on the reading machine.
+every arc, and the chip applies its own drivers and derates.
+
+The two SDC files stand alone. ``flow/views_sdc.tcl`` reads each mode's
+constraints on the final database with ``bgu_slow.spef``, as sign-off reads
+them, and writes them back with ``write_sdc``. Each port budget then names the
+register clock pin that the sign-off helper picked at SS as its
+``-reference_pin``, so the files source no file and call no procedure. A timing
+session needs only the Liberty files, ``bgu.v`` and ``bgu_slow.spef`` to read
+them. The files state their units (ps and fF) with ``set_units``, set both
+clocks as propagated, and keep the comments that the mode's constraints give
+for case analysis, exceptions, budgets, drivers and derates. Because they name
+pins of this netlist, they belong to the run that wrote them and are written
+again with every new netlist.
+
+The reference pins are chosen at SS, while sign-off picks again at each corner.
+A session at TT or FF counts the budgets from the SS registers, whose arrival
+there lies a little off that corner's mean. On the final database of run 26,
+timed with each corner's Liberty and SPEF in a session outside the flow, the
+``clk`` register of ``bgu_func.sdc`` arrives 3.9 ps before the mean at TT and
+5.8 ps before it at FF, and the ``reg_clk`` register 0.1 ps before it. At FF the
+input hold slacks and the output setup slacks therefore read up to 5.8 ps
+smaller with these files than in sign-off.
+
+``make views-check`` reads each file in two sessions without the helper, in
+which a ``source`` fails. In OpenROAD on the database it must give the same
+constraints, as ``write_sdc`` returns them, and the same slack at every port
+and the same worst setup and hold slack as the mode's own SDC file read with
+the helper. In plain OpenSTA (``sta``) on ``bgu.v`` and ``bgu_slow.spef`` it
+must load without a warning and give the same slacks again. Slacks agree when
+they differ by at most 0.01 ps. On run 26's final database both files passed.
+Each holds 1,446 input and output delays, all with a reference pin, and every
+port gave the same setup and hold slack, rise and fall (2,916 values), in all
+three sessions.
 
 Resets
 ------
