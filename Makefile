@@ -191,3 +191,4 @@ FORCE:
 
 include ci.mk
 include views.mk
+include gls.mk

@@ -106,6 +106,7 @@ signoff:
 		"revision_field=$(PYTHON) scripts/revision_field.py $(FINAL_DEF)" \
 		"views=$(SUBMAKE) -j3 views VIEW_FLOW=" \
 		"views_check=$(SUBMAKE) views-check" \
+		"reset_delay_sim=$(SUBMAKE) reset-delay-sim" \
 		"reset_ports=$(SUBMAKE) reset-ports"
 
 # VIEW CHECK
