@@ -167,7 +167,10 @@ foreach {unit label count} $clusters {
       set target_y [median [lmap flop $port_flops {lindex $flop 1}]]
     }
 
-    # The clock of the nearest twenty registers of the unit
+    # The free-running clock of the nearest twenty registers of the unit
+    # A spare register behind a unit's clock gate holds its state while the gate is off, which leaves its next
+    # state undecided in the equivalence proof, so it takes the clock from ahead of every gate. A fix that needs a
+    # gated register uses the cluster's spare clock gate.
     set nearest [lrange [lsort -integer -index 0 [lmap flop $flops {
       list [expr {abs([lindex $flop 0] - $target_x) + abs([lindex $flop 1] - $target_y)}] [lindex $flop 2]
     }]] 0 19]
@@ -175,6 +178,17 @@ foreach {unit label count} $clusters {
     foreach entry $nearest { dict incr votes [[lindex $entry 1] getName] }
     set clock_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
     set clock_net [$block findNet $clock_name]
+    for {set level 0} {$level < 8} {incr level} {
+      set gate ""
+      foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          set gate [$iterm getInst]
+        }
+      }
+      if {$gate eq ""} break
+      set clock_net [[$gate findITerm CLK] getNet]
+    }
+    set clock_name [$clock_net getName]
 
     set width 0
     foreach row $cluster_rows {

@@ -46,22 +46,22 @@ def read_listing(path):
     return spares
 
 
-def enable_source(net, loads, pins_of, components, directions):
-    """Follow a net back through repair buffers and inverter pairs to the scan_enable port."""
+def port_source(net, ports, loads, pins_of, components, directions):
+    """Follow a net back through buffers and inverter pairs to one of the ports, or say where it stops."""
     inverted = False
-    for _ in range(32):
-        if net == "scan_enable":
-            return "inverted scan_enable" if inverted else net
+    for _ in range(64):
+        if net in ports:
+            return f"inverted {net}" if inverted else net
         drivers = [inst for inst, pin in loads.get(net, [])
                    if inst in components and directions.get((components[inst].master, pin)) == "OUTPUT"]
         if len(drivers) != 1:
-            return f"{len(drivers)} drivers on {net}, not from scan_enable"
+            return f"{len(drivers)} drivers on {net}"
         master = components[drivers[0]].master
         if not master.startswith(("BUF", "INV")):
-            return f"driven by {drivers[0]} ({master}), not from scan_enable"
+            return f"driven by {drivers[0]} ({master})"
         inverted ^= master.startswith("INV")
         net = pins_of[drivers[0]].get("A")
-    return "no scan_enable within 32 buffers"
+    return "no port within 64 buffers"
 
 
 def main():
@@ -87,6 +87,7 @@ def main():
             pins_of[inst][pin] = net
             loads[net].append((inst, pin))
 
+    components = {name.replace("\\", ""): cell for name, cell in design.components.items()}
     faults = []
     for name, (master, x, y, cluster) in sorted(spares.items()):
         cell = design.components.get(name)
@@ -126,12 +127,13 @@ def main():
                 elif others:
                     faults.append(f"{name}: output {pin} drives {others[0][0]}/{others[0][1]}")
             elif register and pin == "CLK":
-                if net is None or net == tie_net:
-                    faults.append(f"{name}: CLK on {net}")
+                source = port_source(net, ("clk", "reg_clk"), loads, pins_of, components, directions)
+                if source not in ("clk", "reg_clk"):
+                    faults.append(f"{name}: CLK on {net}, {source}, not on a free-running clock")
             elif register and pin == "SE":
-                source = enable_source(net, loads, pins_of, design.components, directions)
+                source = port_source(net, ("scan_enable",), loads, pins_of, components, directions)
                 if source != "scan_enable":
-                    faults.append(f"{name}: SE on {net}, {source}")
+                    faults.append(f"{name}: SE on {net}, {source}, not from scan_enable")
             elif register and pin == "SI":
                 if net is None or net == tie_net:
                     faults.append(f"{name}: SI on {net}, not on a chain")

@@ -9,7 +9,7 @@ CLUSTER = [("reg_0", "SDFHx1"), ("icg", "ICGx1"), ("tie", "TIELOx1"), ("inv_0", 
 INPUTS = {"ICGx1": ["CLK", "ENA", "SE"], "INVx1": ["A"], "NAND2x1": ["A", "B"], "AO22x1": ["A1", "A2", "B1", "B2"]}
 
 
-def layout(drop=None, used=None, moved=None, version_master="TIEHIx1", opposite_x=1.162, enable_driver=None):
+def layout(drop=None, used=None, moved=None, version_master="TIEHIx1", opposite_x=1.162, enable_driver=None, gated=False):
     """A small DEF with one spare cluster, one logic cell and the eight version tie cells."""
     prefix = "spare_sorter_0"
     components = []
@@ -34,6 +34,11 @@ def layout(drop=None, used=None, moved=None, version_master="TIEHIx1", opposite_
             nets[f"{prefix}_tie_net"].append((f"{prefix}_{role}", pin))
     if used:
         nets["used"] = [(used, "Y"), ("u_logic", "A")]
+    if gated:
+        # The register's clock comes from a unit's clock gate
+        components.append(("u_gate", "ICGx1_ASAP7_75t_L", 24.0, 1.0, "PLACED"))
+        nets["clk"] = [("PIN", "clk"), ("u_gate", "CLK")]
+        nets["gated_clk"] = [("u_gate", "GCLK"), (f"{prefix}_reg_0", "CLK")]
     if enable_driver:
         # The register's enable comes from a repair buffer or a gate instead of the port
         components.append(("enable_driver", f"{enable_driver}_ASAP7_75t_L", 22.0, 1.0, "PLACED"))
@@ -134,3 +139,9 @@ def test_spare_cells_fail_on_enable_through_logic(tmp_path):
     result = check(tmp_path, "spare_cells.py", enable_driver="NAND2x1")
     assert result.returncode == 1
     assert "spare_sorter_0_reg_0: SE on enable_buffered, driven by enable_driver" in result.stdout
+
+
+def test_spare_cells_fail_on_gated_register_clock(tmp_path):
+    result = check(tmp_path, "spare_cells.py", gated=True)
+    assert result.returncode == 1
+    assert "spare_sorter_0_reg_0: CLK on gated_clk, driven by u_gate" in result.stdout
