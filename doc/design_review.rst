@@ -12,7 +12,7 @@ the integration notes after the first routed block, with each case checked
 against run 14. Every fix that has landed is part of ``doc/plan.rst`` and
 ``doc/interface.rst``, and no requirement was eased. Finding 18 stands as a
 listed miss. Findings 19 and 20 are closed by run 18. Finding 21 rests on its
-timing argument, and the gate-level simulation with delays is still to come.
+timing argument and on a gate-level simulation with delays of run 26.
 Findings 23 to 26 come from a fourth round, on the plan for spare cells, the
 revision field and a metal-only ECO.
 
@@ -272,8 +272,15 @@ revision field and a metal-only ECO.
      - the timing argument, on sign-off's check of the ``rst_n`` max delay and
        the port budgets (run 14), and ``make reset-ports``, which times the
        paths from the synchronizer to the four ports at SS and fails below the
-       10 ps that the argument needs (+143.5 ps in run 25). A gate-level
-       simulation with delays of a fall just before an edge has not been run.
+       10 ps that the argument needs (+143.5 ps in run 25). ``make
+       reset-delay-sim`` simulates the final netlist with SDF from the final
+       database and its extracted parasitics, at SS and FF, with ``rst_n``
+       falling at 32 offsets across a ``clk`` period, both for an eight-cycle
+       reset and for a 300-ps pulse. On run 26 the four outputs fell 371 to
+       440 ps after ``rst_n`` at SS and 204 to 258 ps at FF at every offset,
+       at least 1,368 ps before their deadline, and stayed low until
+       ``CORE_RESET`` read 0. Recovery, removal and pulse width checks are not
+       simulated and rest on the timer.
    * - 22
      - The plan kept every macro flush with a core edge or 14 um from it, "since
        shorter rows get no taps", yet the bank channel is 12 um and the ROB
@@ -296,14 +303,18 @@ revision field and a metal-only ECO.
        the tree, and one left free but unstitched would fail the shift check.
      - medium
      - The spare registers are scan flops like every other register. Each is
-       clocked from the clock of its nearest twenty unit registers, has ``SE`` on
-       ``scan_enable`` and ``D`` on its cluster's tie cell, and is fixed in place
-       but not dont_touch. The stitch and the restitch after the tree chain it,
-       and the tree builder balances it with its neighbours. The plan gives the
-       treatment (Spare cells, Spare registers).
-     - ``scripts/spare_cells.py`` (clock, scan enable and chain of each spare
-       register), the scan shift check through every chain and the clock tree
-       on run RUN26
+       clocked from the free-running clock of its nearest twenty unit
+       registers, has ``SE`` on ``scan_enable`` and ``D`` on its cluster's tie
+       cell, and is fixed in place but not dont_touch. The stitch and the
+       restitch after the tree chain it, and the tree builder balances it with
+       its neighbours. The plan gives the treatment (Spare cells, Spare
+       registers).
+     - ``scripts/spare_cells.py`` (free-running clock, scan enable and chain
+       of each spare register); the scan shift check through every chain and
+       the clock tree on run 26. Run 26 clocked 40 spare registers behind unit
+       clock gates, and sign-off's equivalence proof left 22 of them undecided.
+       With their clocks moved ahead of the gates on a copy of run 26's final
+       database, the proof passed (``runs/18_spare_cells_and_repeatability.rst``).
    * - 24
      - The stock floorplan step repairs tie fanout by replacing every tie cell
        that drives a net with new ones beside its loads. It would replace the
@@ -314,7 +325,7 @@ revision field and a metal-only ECO.
        before the floorplan step, and the repair leaves them. After global
        placement the flow fixes each one in place with its opposite beside it.
      - a floorplan without the script replaced all eight (plan, Revision field);
-       ``scripts/revision_field.py`` on the final layout of run RUN26
+       ``scripts/revision_field.py`` on the final layout of run 26
    * - 25
      - Run 25's database holds no spare cell, so a metal-only trial on it can
        only add cells and cannot show that the ECO stage keeps the base layers.
@@ -332,5 +343,6 @@ revision field and a metal-only ECO.
        detailed placement, reports the slack of the touched paths instead of
        repairing them, and fails if any instance is added, moved, resized or
        removed.
-     - the metal-only mode of ``flow/eco.tcl`` (RUN26ECO); the trial on the
+     - the metal-only mode of ``flow/eco.tcl``, rehearsed on a copy of run
+       26's routed database (``runs/17_eco_incremental.rst``); the trial on the
        release 1.1 database (not yet run)

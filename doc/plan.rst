@@ -847,8 +847,13 @@ finds, and the scan shift check fails on a scan flop on no chain. A dont_touch
 flop also stops the tree builder (ODB-0370). The spare registers are therefore
 scan flops like the others:
 
-* each is clocked from the clock of the nearest twenty registers of its unit,
-  gated or not, and the tree builder balances it with them;
+* each is clocked from the free-running clock of the nearest twenty registers
+  of its unit (``clk``, or ``reg_clk`` in the register port's last cluster),
+  taken from ahead of the unit's clock gates, and the tree builder balances it
+  with the other registers. Behind a gate a spare register would hold its state
+  while the gate is off, and the equivalence proof of the final netlist then
+  leaves its next state undecided (22 of run 26's 68 spare registers). A fix
+  that needs a gated register puts it behind the cluster's spare clock gate;
 * ``SE`` is on ``scan_enable``, and the stitch and the restitch after the tree
   put it on a chain like any register, so the scan shift check covers it;
 * ``D`` is on the cluster's tie cell, and ``QN`` drives only the next scan input;
@@ -1190,26 +1195,88 @@ so 5 ps each covers what is left. Hold paths inside a block can also read 4 to
 6 ps worse in flat timing of a top level than in the block alone, and the ECO's
 5 ps of hold leaves room for that.
 
+Repeatability
+~~~~~~~~~~~~~
+
+The flow runs at 8 threads (``NUM_CORES``), and a run should repeat exactly. Two
+runs of commit 7cbc688, run 25 and a run on another machine, read the same
+verdict, cell counts, power, drop and port skew, but these figures moved:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - run 25
+     - second run
+     - difference
+   * - setup slack at SS, TT, FF (ps)
+     - +21.6, +154.4, +218.3
+     - +16.1, +151.1, +214.1
+     - 3.3 to 5.5
+   * - hold slack at SS, FF (ps)
+     - +7.2, +6.2
+     - +8.0, +6.1
+     - 0.8 at most
+   * - wire length (um)
+     - 373,968
+     - 373,895
+     - 0.02%
+   * - markers after the first detailed-route pass
+     - 18,235
+     - 18,237
+     - 2
+
+Two runs of commit 963b21b here (runs 26 and 27) wrote identical databases
+through the clock tree and differed from the global route stage on. Its port
+leaf step took the late port registers in the order of their pin handles, which
+follow memory addresses, so the new leaf buffers were numbered, placed and
+repaired differently in each run. The step now takes leaves and registers in
+name order. Two global routes of the same tree with the change (run 28) wrote
+the same DEF, netlist, constraints and guides. At global route the differences
+were small: runs 26 and 27 both read +10.7 ps of setup after repair and
+inserted 870 hold buffers, with 37 and 42 cells resized, and run 28 read
++10.1 ps with 869. The same step, carried through detailed routing, is the
+likely source of the spread in the table, which was not traced further.
+Detailed routing at a fixed thread count has not yet been run twice on one
+global route here.
+
+A spread of 5.5 ps at SS lies inside the 10-ps setup margin of the flow, and
+both runs met setup at sign-off with 16 ps or more to spare. Hold moved by less
+than 1 ps against margins of 15 and 5 ps.
+
 ECO
 ~~~
 
 The ECO stage (``flow/eco.tcl``) runs between route and final on the router's
-database, which keeps the global route's guides. It extracts parasitics, reads
-the constraints again on them, and repairs slew, capacitance, setup and hold
-with the margins above, after giving a BUFx12 to the registers whose clock pin
-slew is over 70 ps at SS. Only new and resized cells move. With nothing to
-repair it passes the routed database on unchanged, and the final stage goes on
-from the router's wiring.
+database, which keeps the global route's guides. A first session extracts
+parasitics and writes them out. The edit session reads them, reads the
+constraints again, and repairs slew, capacitance, setup and hold with the
+margins above, after giving a BUFx12 to the registers whose clock pin slew is
+over 70 ps at SS. Only new and resized cells move. With nothing to repair it
+passes the routed database on unchanged, and the final stage goes on from the
+router's wiring.
 
-With edits, the detailed router cannot route only the changed nets on this
-block. Run 18's ECO kept every other net's wires, and the router reported
-698,636 markers at 40% of its first pass. The same database with the wires of
-only the six changed nets removed gave 698,576 markers at 30%, so the markers do
-not come from the changed nets. The ECO therefore removes every signal net's
-wires and routes again from the guides, which costs a whole detailed route
-(about 1 h 45 min), and fails if it leaves more markers than the router did.
-``scripts/eco_wiring.py`` then compares each net's wiring before and after. The
-flow's margins aim to leave the ECO nothing to do.
+With edits, only the nets whose pins changed, the nets that lost their wiring
+and the nets that the router's report names are routed again. Every other
+routed net is held for the route as a special net, with its own shapes, and
+its wiring is put back unchanged afterwards. Extraction runs in a session of
+its own because it rewrites every net's wiring in place without the router's
+patches. On run 26's database that touched 39,159 nets, and a route in the same
+session then met them all, which is where the 700,000 markers of runs 18 and 19
+came from. The stage fails if the route leaves more markers than the router did
+or a net without wiring, and ``scripts/eco_wiring.py`` counts the nets whose
+wiring changed. On a copy of run 26's routed database, two slew buffers took
+10 min 13 s in all, 4 nets were routed again and the other 58,575 nets kept
+their wiring (``runs/17_eco_incremental.rst``).
+
+``ECO_MODE=metal`` takes only reconnections of existing cells from
+``ECO_EDITS`` (``connect``, ``disconnect`` and ``tie`` lines), for a fix made
+with the spare cells. It removes no filler and runs no clock buffer, repair or
+detailed placement, and it fails if any cell was added, moved, resized or
+removed. After the route it extracts the result and reports setup and hold of
+every touched pin at SS and FF, and it stops with an error, without writing
+``5_route.odb``, on a negative slack or on new slew or capacitance violations.
 
 Power grid
 ----------

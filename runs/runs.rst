@@ -257,3 +257,39 @@ runs of the RTL alone, with no flow stage.
      -
      -
      - not synthesized; writeback 22,415 and 22,433 cells against 11,143 in a quick map
+   * - 26
+     - ``make signoff`` from a clean checkout of commit 963b21b, with the spare cells and the revision field (``runs/18_spare_cells_and_repeatability.rst``)
+     - GDS; the ECO was stopped and the router's database passed on; sign-off on the final database (SIGNOFF FAIL: equiv, grid, ir, electrical)
+     - +10.7 after repair at global route; +27.2 at sign-off
+     - 0
+     - +9.6 at sign-off; 527 endpoints at global route (870 buffers)
+     - 0
+     - 0 routing markers; drc and lvs passed; port skew 33.1 ps
+     - 8,254.7 (58,473 cells)
+   * - 27
+     - commit 963b21b again in a second checkout, beside run 26
+     - global route; identical to run 26 through the tree, different from global route on
+     - +10.7 after repair
+     -
+     - 527 endpoints at global route (870 buffers)
+     - 0
+     -
+     -
+   * - 28
+     - run 27's tree, global route stage twice with the port leaf step in name order (commit 5d7be9b)
+     - global route; both runs wrote the same DEF, netlist, SDC and guides
+     - +10.1 after repair
+     -
+     - 526 endpoints at global route (869 buffers)
+     - 0
+     -
+     -
+   * - 29
+     - ECO on copies of run 26's router database with the stage that routes only changed nets (``runs/17_eco_incremental.rst``)
+     - ECO: 3 buffers, 6 nets routed; metal-only rehearsal, 3 nets routed; the stage under make, 2 slew buffers, 4 nets routed
+     -
+     -
+     -
+     -
+     - 0 router markers; 0 other nets changed in each
+     -

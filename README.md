@@ -92,18 +92,54 @@ and power through the SRAMs are estimates; the static drop rests on an assumed
 bump array that a chip bump map must confirm; LANES is 4, so the requirement's
 eight lane bands are four; and an ECO with edits routes every signal net again.
 
+## Since release 1.0
+
+Main carries these changes, which no release run has built yet. The figures
+above stay those of run 25 until that run.
+
+- Spare cells (doc/plan.rst, Spare cells): 34 clusters of gates, two scan
+  registers, a clock gate and a tie cell each, 578 cells and about 1% of the
+  cell area, placed after global placement by `flow/spare_cells.tcl`. The spare
+  registers are on the scan chains like every register, clocked from `clk` or
+  `reg_clk` ahead of the unit clock gates.
+- A metal-programmable revision field: the ID register's version bits come
+  from one tie cell each (`rtl/bgu_revision.sv`), kept through the floorplan's
+  tie repair, each with its opposite beside it. The value is still 0x01.
+- `scripts/spare_cells.py` and `scripts/revision_field.py` check both on the
+  placed and final layouts, in `make checks`, CI and `make signoff`.
+- The ECO stage routes only the nets whose pins change and holds every other
+  net's wiring, and has a metal-only mode (`ECO_MODE=metal`) that takes
+  reconnections of spare cells and fails on any added, moved or resized cell
+  (runs/17_eco_incremental.rst).
+- The global route stage takes the late port registers in name order, so
+  that two runs at 8 threads give the same result through global route
+  (doc/plan.rst, Repeatability; runs/18_spare_cells_and_repeatability.rst).
+- The hand-off SDCs are written by the timer with their reference pins
+  resolved and need no sign-off helper (doc/integration.rst).
+- `make reset-delay-sim` simulates the reset promise at the handshake outputs
+  on the final netlist with delays at SS and FF (doc/design_review.rst,
+  finding 21), and `make signoff` runs it.
+
+Run 26 built commit 963b21b with the spare cells through sign-off
+(runs/18_spare_cells_and_repeatability.rst). It is not a release run. Its
+sign-off read SIGNOFF FAIL on four checks, each with a fix on main that no full
+run has been through yet: the
+revision tie cells had no supply connection (grid, ir), spare registers behind
+unit clock gates were undecided in the equivalence proof (equiv), and its ECO,
+stopped before the new stage existed, left two slew misses (electrical).
+
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `bgu_pkg.sv` sets LANES |
 | `sim/` | behavioural models of the three kit SRAMs and the clock-gate cell |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, and the gate-level bench of the reset promise |
 | `model/` | the Python reference model |
 | `tests/` | model tests, hand-worked cases and the tests of the project's own check scripts |
 | `constraints/` | one SDC per mode, `func` and `shift`, and the SDC of the timing views |
 | `flow/` | ORFS configuration and the floorplan, pin, power grid, placement, clock tree, scan, ECO and view scripts |
-| `scripts/` | the project's own checks (floorplan, utilization, SLVT share, slice bands, macro pin access, reset X check, scan shift, ECO wiring, views) and the `make signoff` driver |
+| `scripts/` | the project's own checks (floorplan, utilization, SLVT share, slice bands, spare cells, revision field, macro pin access, reset X check, reset simulation with delays, scan shift, ECO wiring, views) and the `make signoff` driver |
 | `signoff/` | the sign-off configurations, the locked limits, the bump feed points and the pending list |
 | `doc/` | plan, interface, integration notes and design review |
 | `runs/` | the runs table and the record of each run that decided something |
@@ -111,7 +147,7 @@ eight lane bands are four; and an ECO with edits routes every signal net again.
 ## Tools
 
 The project needs the `signoff` command, the OpenROAD flow scripts in
-`$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys (with `read_slang`),
+`$FLOW_HOME` with the ASAP7 platform, OpenROAD and OpenSTA (`sta`), Yosys (with `read_slang`),
 Verilator, Icarus Verilog, KLayout and Python 3 with pytest. `.ci/run` installs
 the Debian and PyPI packages; the EDA tools are those of the machine. Only
 SIGNOFF PASS from `signoff` signs the block off.
@@ -127,14 +163,17 @@ SIGNOFF PASS from `signoff` signs the block off.
 | `make grt`, `make drt-trial` | a trial global route of the placed design and a detailed route of the macro nets |
 | `make checks`, `make scan-shift` | the project's own checks and the scan shift on the placed database |
 | `make reset-ports` | the slack at SS from the core reset synchronizer to the four handshake outputs, on the final database with the views' parasitics |
+| `make reset-delay-sim` | the reset promise at the four handshake outputs, simulated on the final netlist with delays at SS and FF, `rst_n` falling at 32 offsets across a `clk` period |
+| `make eco ECO_MODE=metal ECO_EDITS=FILE` | a metal-only ECO on the routed database: reconnections of existing cells only, with the slack of every touched pin |
 
 `make signoff` from a clean checkout of commit abc5a2e (run 25, 8 threads, build
 folder empty) took 3 h 27 min. It reached the end of detailed
 route in 2 h 24 min, 1 h 47 min of it in detailed route, and its ECO found
 nothing to repair. `signoff run` then took 25 min, and the second bump phase, the
 function checks, the scan shift, the layout checks and the views took the rest.
-An ECO with edits routes every signal net again and adds about 1 h 50 min (run
-22). A clean CI run takes about 15 minutes. Build results go to `build/`, which
+An ECO with edits routed every signal net again at release 1.0 and added about
+1 h 50 min (run 22). On main it routes only the changed nets, about 10 minutes
+for two buffers (runs/17_eco_incremental.rst). A clean CI run takes about 15 minutes. Build results go to `build/`, which
 is not committed.
 
 `signoff/bgu_function.toml` is `signoff/bgu.toml` with the bench of
@@ -147,10 +186,16 @@ mutants on the full bench, so these are judged on the other eleven runs there.
 - Setup margin: +21.6 ps at SS, on `mem_rvalid` to `u_fetch/mem_araddr`, port
   paths whose capture registers the global route stage moves up the clock tree
   to hold the port skew (runs/16_port_leaves_and_release.rst).
-- ECO: with edits, the detailed router cannot keep the other nets' wires. Run 19
-  removed only the six changed nets' wires and still read 698,576 markers at 30%
-  of the first pass, so `flow/eco.tcl` routes every signal net again. In run 22
-  that took 1 h 49 min and left no marker. Run 25's ECO had no edits.
+- ECO: at release 1.0 an ECO with edits routes every signal net again (1 h 49
+  min in run 22). The markers of runs 18 and 19 came from extraction in the
+  same session, which rewrites every net's wiring without its patches. On main
+  the stage extracts in a session of its own and routes only the changed nets.
+  Held clock nets lose their non-default spacing for that route, and no check
+  looks for a changed net beside one. The metal-only trial waits for a release
+  database with spare cells.
+- Repeatability: up to release 1.0 two runs of one commit could differ from
+  global route on (setup at SS +21.6 and +16.1 ps). Main repeats through
+  global route; a second detailed route of one global route has not been run.
 - Rate: `test=alternating` (64-entry chunks of one entry per cell between
   16-entry chunks) measures 9.43 cycles per entry against 8. Writeback must read
   the dense chunk's 64 cells in grid order from one single-port macro, and the
