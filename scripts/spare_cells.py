@@ -64,6 +64,24 @@ def port_source(net, ports, loads, pins_of, components, directions):
     return "no port within 64 buffers"
 
 
+def chain_link(net, register, loads, pins_of, components):
+    """Follow a scan output forward through buffers to the next scan input; empty when it arrives."""
+    driver = register
+    for _ in range(32):
+        others = [load for load in loads.get(net, []) if load[0] != driver]
+        if len(others) != 1:
+            return f"drives {others}"
+        inst, pin = others[0]
+        if pin == "SI" or inst.startswith("scan_out_buffer"):
+            return ""
+        master = components[inst].master if inst in components else ""
+        if not master.startswith(("BUF", "HB")):
+            return f"drives {inst}/{pin}"
+        driver = inst
+        net = pins_of[inst].get("Y")
+    return "has no scan input within 32 buffers"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=Path)
@@ -120,10 +138,11 @@ def main():
             elif direction == "OUTPUT":
                 others = [load for load in loads.get(net, []) if load[0] != name]
                 if register and pin == "QN":
-                    # A spare register's output is a scan chain link: one scan input or a scan-out buffer
-                    chained = [load for load in others if load[1] == "SI" or load[0].startswith("scan_out_buffer")]
-                    if len(others) != 1 or len(chained) != 1:
-                        faults.append(f"{name}: QN on {net} drives {others}")
+                    # A spare register's output is a scan chain link: one scan input or a scan-out buffer, maybe
+                    # through hold buffers
+                    link = chain_link(net, name, loads, pins_of, components)
+                    if link:
+                        faults.append(f"{name}: QN on {net} {link}")
                 elif others:
                     faults.append(f"{name}: output {pin} drives {others[0][0]}/{others[0][1]}")
             elif register and pin == "CLK":

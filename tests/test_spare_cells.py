@@ -9,7 +9,7 @@ CLUSTER = [("reg_0", "SDFHx1"), ("icg", "ICGx1"), ("tie", "TIELOx1"), ("inv_0", 
 INPUTS = {"ICGx1": ["CLK", "ENA", "SE"], "INVx1": ["A"], "NAND2x1": ["A", "B"], "AO22x1": ["A1", "A2", "B1", "B2"]}
 
 
-def layout(drop=None, used=None, moved=None, version_master="TIEHIx1", opposite_x=1.162, enable_driver=None, gated=False):
+def layout(drop=None, used=None, moved=None, version_master="TIEHIx1", opposite_x=1.162, enable_driver=None, gated=False, register_load=None):
     """A small DEF with one spare cluster, one logic cell and the eight version tie cells."""
     prefix = "spare_sorter_0"
     components = []
@@ -34,6 +34,13 @@ def layout(drop=None, used=None, moved=None, version_master="TIEHIx1", opposite_
             nets[f"{prefix}_tie_net"].append((f"{prefix}_{role}", pin))
     if used:
         nets["used"] = [(used, "Y"), ("u_logic", "A")]
+    if register_load:
+        # The spare register's scan output goes through a hold buffer, and maybe on into logic
+        components.append(("hold_0", "HB1xp67_ASAP7_75t_L", 23.0, 1.0, "PLACED"))
+        nets["chain_out"] = [(f"{prefix}_reg_0", "QN"), ("hold_0", "A")]
+        nets["chain_held"] = [("hold_0", "Y"), ("scan_out_buffer_0", "A")]
+        if register_load == "logic":
+            nets["chain_held"].append(("u_logic", "B"))
     if gated:
         # The register's clock comes from a unit's clock gate
         components.append(("u_gate", "ICGx1_ASAP7_75t_L", 24.0, 1.0, "PLACED"))
@@ -145,3 +152,14 @@ def test_spare_cells_fail_on_gated_register_clock(tmp_path):
     result = check(tmp_path, "spare_cells.py", gated=True)
     assert result.returncode == 1
     assert "spare_sorter_0_reg_0: CLK on gated_clk, driven by u_gate" in result.stdout
+
+
+def test_spare_cells_pass_with_hold_buffer_on_chain(tmp_path):
+    result = check(tmp_path, "spare_cells.py", register_load="hold")
+    assert result.returncode == 0, result.stdout
+
+
+def test_spare_cells_fail_on_used_register(tmp_path):
+    result = check(tmp_path, "spare_cells.py", register_load="logic")
+    assert result.returncode == 1
+    assert "spare_sorter_0_reg_0: QN on chain_out drives" in result.stdout
