@@ -133,6 +133,14 @@ register's clock from ahead of the unit's clock gates (commit e093fed), and
 ``scripts/spare_cells.py`` traces it to ``clk`` or ``reg_clk`` and fails on a
 gate; on run 26's placement it failed the 40 gated registers.
 
+On run 26's final layout the spare check of commit 963b21b failed 114 items.
+Besides the scan enables, 25 spare registers drove their next scan input
+through hold buffers of the global route stage's repair, which is a correct
+chain link. The check now follows the link through buffers and delay cells
+(commit 7c09fa7). Run on run 26's final layout, it then fails exactly the
+40 gated registers, and every other spare cell is present, unmoved, with its
+inputs tied and its outputs open.
+
 First stage to differ
 ---------------------
 
