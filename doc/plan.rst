@@ -656,7 +656,10 @@ endpoints and inserted 560 hold buffers, against 255 and 404 without the step,
 since the moved registers now launch earlier into their neighbours. The design
 repair runs once more
 before the step, because the estimator otherwise keeps a record of the step's
-edits and the timing repair stops with EST-0104.
+edits and the timing repair stops with EST-0104. The new leaves load their feed
+net, and on run 30's tree, where 13 of them hung on one net, registers below
+it that the step left in place arrived 16 ps or more later, up to +51.5 ps.
+The step does not yet allow for that load.
 
 Core reset at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -6,7 +6,8 @@ through ``make signoff`` from a clean checkout on 8 threads. Run 27 took the sam
 commit through the tree and global route in a second checkout at the same
 time, to find the first stage whose result differs between two runs. Run 28
 repeated the global route twice from run 27's tree with the port leaf step in
-name order.
+name order. Run 30 took commit e093fed, with every fix below, through global
+route twice from two clean checkouts.
 
 Spare cells at placement and global route
 -----------------------------------------
@@ -183,3 +184,64 @@ The two ``5_1_grt.odb`` files themselves differ in 4 bytes of length and in
 internal order, while every design object written from them is the same. Not
 run: a second detailed route of one global route, which would show whether
 the router repeats at 8 threads here.
+
+Run 30: the fixed flow at global route
+--------------------------------------
+
+Commit e093fed carries the supply connection of the revision tie cells, the
+spare registers on the free-running clock and the port leaf step in name order.
+Two clean checkouts took it through global route side by side at 8 threads.
+Every odb through ``4_cts.odb`` was identical between them, and the DEF and
+netlist written from ``5_1_grt.odb``, the guides and the SDC were identical as
+well (md5 4b98fcc6, 95b554d7, 85f59aaf and 48974fa1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - global route stage
+     - run 25
+     - run 26
+     - run 30
+   * - overflow
+     - 0
+     - 0
+     - 0
+   * - setup after repair (ps, 10-ps margin)
+     - +11.7
+     - +10.7
+     - +11.5
+   * - hold endpoints (buffers)
+     - 344 (570)
+     - 527 (870)
+     - 495 (314)
+   * - port registers about the mean at SS before the leaf step (ps)
+     - -19.4 to +43.3
+     - -19.4 to +40.2
+     - -16.2 to +34.1
+   * - after the step (ps, sign-off limit 46.9)
+     - -25.3 to +26.7 (47 leaves)
+     - -19.8 to +35.4 (48 leaves)
+     - -21.4 to +51.5 (28 leaves)
+
+The spare registers behind unit clock gates cost most of run 26's extra hold
+buffers: with them on the free-running clock the stage inserted 314.
+
+The port leaf step made the late side worse in run 30. A probe of the stage
+(the same session with a listing of every port register more than 36 ps late
+after the step) found eleven registers of ``u_fetch`` on leaves 179, 180 and
+181 under ``clkbuf_5_6__f_clk_regs`` at +46.2 to +50.2 ps::
+
+    PROBE +50.2 u_fetch/beat[1]$_SDFFE_PN0P_/CLK net clknet_leaf_179_clk_regs (16) driver clkbuf_leaf_179_clk_regs ...
+    PROBE +49.4 u_fetch/free[2]$_SDFF_PN1_/CLK net clknet_leaf_181_clk_regs (11) driver clkbuf_leaf_181_clk_regs ...
+
+None of them was moved, since each was under 30 ps before the step, so each
+arrived at least 16 ps later than before it. The step hung 13 of its 28 new
+BUFx12 leaves on ``clknet_4_3_0_clk_regs``, the net above
+``clkbuf_5_6__f_clk_regs``. Their input load on that net is the likely cause,
+which was not measured apart. Sign-off read port skew 2 ps below the global route
+stage's figure in run 26, so run 30's tree would likely fail the 46.9-ps limit.
+The step must take the load it adds to a feed net into account before a
+release run. Not tried yet: moving late registers onto their leaf buffer's
+input net without a new buffer, limiting the new leaves per feed net, or a
+second pass.

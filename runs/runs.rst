@@ -293,3 +293,12 @@ runs of the RTL alone, with no flow stage.
      -
      - 0 router markers; 0 other nets changed in each
      -
+   * - 30
+     - ``make cts`` and the global route stage of commit e093fed from two clean checkouts side by side (``runs/18_spare_cells_and_repeatability.rst``)
+     - global route; both runs wrote the same DEF, netlist, SDC and guides
+     - +11.5 after repair
+     -
+     - 495 endpoints at global route (314 buffers)
+     - 0
+     - port registers -21.4 to +51.5 ps about the mean at SS after the leaf step, over the 46.9-ps limit
+     -

@@ -195,7 +195,13 @@ mutants on the full bench, so these are judged on the other eleven runs there.
   database with spare cells.
 - Repeatability: up to release 1.0 two runs of one commit could differ from
   global route on (setup at SS +21.6 and +16.1 ps). Main repeats through
-  global route; a second detailed route of one global route has not been run.
+  global route (run 30); a second detailed route of one global route has not
+  been run.
+- Port skew on main: on run 30's tree the global route stage's port leaf step
+  left port registers up to +51.5 ps after the mean at SS, over sign-off's
+  46.9 ps. Registers it did not move arrived later once it hung 13 new leaves
+  on one feed net (runs/18_spare_cells_and_repeatability.rst). This must be
+  fixed and judged at global route before the release run of 1.1.
 - Rate: `test=alternating` (64-entry chunks of one entry per cell between
   16-entry chunks) measures 9.43 cycles per entry against 8. Writeback must read
   the dense chunk's 64 cells in grid order from one single-port macro, and the
