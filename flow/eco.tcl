@@ -359,6 +359,9 @@ proc hold_nets {file_name} {
       continue
     }
     if {$swire eq "NULL"} continue
+
+    # The router reads a special box of shape NONE as a path and extends both ends by half a width (9 nm
+    # on M2), which hides corner spacing to the held wiring. It takes a COREWIRE box as it is.
     switch $kind {
       wire {
         lassign [lrange $fields 1 end] layer_name rule x1 y1 extension1 x2 y2 extension2
@@ -370,15 +373,15 @@ proc hold_nets {file_name} {
         if {$extension2 eq "-"} { set extension2 $half }
         if {$y1 == $y2} {
           odb::dbSBox_create $swire $layer [expr {$x1 - $extension1}] [expr {$y1 - $half}] \
-            [expr {$x2 + $extension2}] [expr {$y1 - $half + $width}] NONE
+            [expr {$x2 + $extension2}] [expr {$y1 - $half + $width}] COREWIRE
         } else {
           odb::dbSBox_create $swire $layer [expr {$x1 - $half}] [expr {$y1 - $extension1}] \
-            [expr {$x1 - $half + $width}] [expr {$y2 + $extension2}] NONE
+            [expr {$x1 - $half + $width}] [expr {$y2 + $extension2}] COREWIRE
         }
       }
       rect {
         lassign [lrange $fields 1 end] layer_name x1 y1 x2 y2
-        odb::dbSBox_create $swire [$tech findLayer $layer_name] $x1 $y1 $x2 $y2 NONE
+        odb::dbSBox_create $swire [$tech findLayer $layer_name] $x1 $y1 $x2 $y2 COREWIRE
       }
       via {
         lassign [lrange $fields 1 end] via_name x y

@@ -192,11 +192,112 @@ a buffer added by a script stopped the mode (``a metal-only ECO changed 1
 cells``), an edit onto the worst path stopped it at -561.1 ps of setup, and an
 unknown edit stopped it before any change.
 
+Corner spacing to the held wiring
+---------------------------------
+
+We took a second copy of run 26's routed database through the stage as
+``make eco`` runs it (extraction session, then edit session) and on through the
+final stage. The repair added two slew buffers, four nets were routed in 235 s
+with no router marker, and ``eco_wiring.py`` found the other 58,575 nets
+unchanged. Sign-off (``--only timing,routing,antenna,grid,drc,lvs,structure``)
+passed timing, LVS and structure, but failed on three places next to the two
+changed sorter nets::
+
+    FAIL  drc  rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (60.58, 27.13)
+    FAIL  routing rules/Corner_Spacing/M2: 2: u_sorter/_12553_ and u_sorter/net5525 at 57.773 26.865 um,
+                  u_sorter/_16154_ and u_sorter/net5525 at 60.581 27.135 um
+          rules/Corner_Spacing/M3: 1: u_sorter/_06528_ and u_sorter/net9470 at 59.715 30.953 um
+
+The grid check failed as well, on the revision field's tie cells, which have no
+supply connection in commit 963b21b. That fault does not come from the ECO.
+
+In each place a patch that the router put on the changed net ends 3 nm short
+of a held net's via enclosure, which lies 18 nm to the side, so the two corners
+are 18.2 nm apart against 20 nm. At 57.773 um the patch of ``u_sorter/net5525``
+ends at x = 57.772 um and the VIA23 enclosure of ``u_sorter/_12553_`` starts at
+57.775 um. The router missed this because it saw the held wiring longer than it
+is. ``hold_nets`` built every held wire and patch as a special box of shape
+type NONE, and the router reads such a box as a path along its long side with
+both ends extended by half the width. The wire of ``_12553_`` that leaves the
+via therefore reached 9 nm further west during the route, past the end of the
+patch. The router took the pair for parallel wires 18 nm apart, which is legal,
+and the corner rule did not apply.
+
+The held boxes are now created with shape type COREWIRE, which the router reads
+with square ends, exactly as drawn. The special wiring is removed after the
+route, as before, and the metal-only mode uses the same procedure. We repeated
+the trial on a fresh copy of the same database with the changed
+``flow/eco.tcl``, then ran the final stage and
+``signoff run signoff/bgu.toml -D variant=base --only routing,drc``. The router
+now makes each of the three patches 4 nm longer, so that it overlaps the
+neighbouring enclosure by 1 nm and the pair reads as parallel edges 18 nm
+apart. Both checks passed::
+
+    PASS  routing      6 of 6 items passed, 852 s
+    PASS  drc          3 of 3 items passed, 1021 s
+            note: the deck ran on 63 of the die's 315 windows; --seed draws others
+
+The deck drew the same 63 windows as in the failing run, one of which holds
+the M2.S.6 place, and found the same 109,614 markers in the rules that stock
+blocks break too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run 26 copy, two slew buffers
+     - held boxes NONE
+     - held boxes COREWIRE
+   * - nets routed
+     - 4
+     - 4
+   * - router markers in the first pass, then after
+     - 29, 0
+     - 32, 0
+   * - detailed route
+     - 235 s
+     - 195 s
+   * - router peak memory
+     - 8.0 GB
+     - 8.1 GB
+   * - both sessions and the wiring comparison
+     - 10 min 13 s
+     - 10 min 10 s
+   * - other nets whose wiring changed
+     - 0 of 58,575
+     - 0 of 58,575
+   * - sign-off routing
+     - FAIL, 3 corner spacing
+     - PASS
+   * - sign-off drc
+     - FAIL, 1 M2.S.6
+     - PASS
+
+We also tried a second ``detailed_route`` on the whole block after the held
+nets are put back, with every net regular and its wiring in place, so that the
+router would check the new wiring against the old. It ran once, in a session
+of its own, on the failing result with every pin's access points cleared as in
+the stage. Pin access took 6 min 30 s (37,233 groups against 10,760 in the
+stage), and the first iteration, which routes no net and only checks, took
+26 min 52 s at a peak of 25.2 GB::
+
+    [INFO DRT-0199]   Number of violations = 217.
+    Viol/Layer          M1     M2
+    Metal Spacing       79    138
+
+None of the 217 markers is a corner spacing marker, so this route would not
+have found the three places either. Most likely the router loads nets that are
+already routed as fixed shapes in these first iterations, and its corner check
+skips a pair of fixed shapes. We stopped the run at the second iteration and
+did not look into the spacing markers. The stage keeps its single route of the
+changed nets (195 s, 8.1 GB).
+
 Not checked
 -----------
 
-* Sign-off was not run on either result, and neither went through the final
-  stage. The router's own check is the only DRC on the new wiring.
+* Only the routing and drc checks of sign-off were run on the repair trial
+  with COREWIRE boxes. The metal-only mode was not rehearsed again after the
+  change.
 * Held clock nets lose their non-default spacing for the route, so a changed
   net may pass them at the default spacing. We did not look for such a place.
 * The held nets' pins keep no access point in the database. The final stage
