@@ -110,7 +110,9 @@ above stay those of run 25 until that run.
 - The ECO stage routes only the nets whose pins change and holds every other
   net's wiring, and has a metal-only mode (`ECO_MODE=metal`) that takes
   reconnections of spare cells and fails on any added, moved or resized cell
-  (runs/17_eco_incremental.rst).
+  (runs/17_eco_incremental.rst). On a copy of run 26's routed database two
+  slew buffers took 10 minutes, no other net's wiring changed, and sign-off's
+  routing and drc passed on the result.
 - The global route stage takes the late port registers in name order, so
   that two runs at 8 threads give the same result through global route
   (doc/plan.rst, Repeatability; runs/18_spare_cells_and_repeatability.rst).
