@@ -1236,7 +1236,9 @@ leaf step took the late port registers in the order of their pin handles, which
 follow memory addresses, so the new leaf buffers were numbered, placed and
 repaired differently in each run. The step now takes leaves and registers in
 name order. Two global routes of the same tree with the change (run 28) wrote
-the same DEF, netlist, constraints and guides. At global route the differences
+the same DEF, netlist, constraints and guides, and so did two clean checkouts
+of commit e093fed taken through the whole flow to global route (run 30). At
+global route the differences
 were small: runs 26 and 27 both read +10.7 ps of setup after repair and
 inserted 870 hold buffers, with 37 and 42 cells resized, and run 28 read
 +10.1 ps with 869. The same step, carried through detailed routing, is the

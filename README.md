@@ -125,10 +125,10 @@ above stay those of run 25 until that run.
 Run 26 built commit 963b21b with the spare cells through sign-off
 (runs/18_spare_cells_and_repeatability.rst). It is not a release run. Its
 sign-off read SIGNOFF FAIL on four checks, each with a fix on main that no full
-run has been through yet: the
-revision tie cells had no supply connection (grid, ir), spare registers behind
-unit clock gates were undecided in the equivalence proof (equiv), and its ECO,
-stopped before the new stage existed, left two slew misses (electrical).
+run has been through yet: the revision tie cells had no supply connection
+(grid, ir), spare registers behind unit clock gates were undecided in the
+equivalence proof (equiv), and its ECO was stopped before it routed again, so
+two slew misses stayed (electrical).
 
 ## Layout of the repository
 
