@@ -88,7 +88,11 @@ database could go on. The two slew misses stayed in the final database.
 
 Every other check passed: routing (no marker), drc, lvs, timing at every corner
 in both modes, clocks, structure, crossings, rtl and gate-level simulation but
-for the listed run.
+for the listed run. Of the project's own checks on the final database, the scan
+shift passed through all 4 chains (8,698 registers, the spare registers among
+them), the reset X checks on RTL and netlist, the slice check (1,028 of 1,028),
+the SLVT share (10.7%), the revision field, the views with their check and the
+reset-to-port slack passed. The spare check failed, as described below.
 
 .. list-table::
    :header-rows: 1
