@@ -22,6 +22,37 @@ proc ::repair_timing_helper {args} {
   global_route -end_incremental
   read_sdc $::env(BGU_ROOT)/flow/bgu_flow.sdc
   estimate_parasitics -global_routing
+
+  # Step taken back where it made things worse
+  # New leaves load their feed net, which delays every register below it, moved or not. Where that leaves a
+  # port register further from the mean than before the step, the step is taken back. The design repair ends
+  # the estimator's watch again ahead of the edits.
+  set offset_after [port_register_worst_offset]
+  if {$offset_after > $::port_leaf_offset_before} {
+    puts [format "port_leaves: worst port register %.1f ps from the mean after the step against %.1f ps before, step taken back" \
+      [expr {1e12 * $offset_after}] [expr {1e12 * $::port_leaf_offset_before}]]
+    repair_design_helper
+    global_route -start_incremental
+    set block [ord::get_db_block]
+    foreach move $::port_leaf_moves {
+      lassign $move iterm net_name
+      $iterm disconnect
+      $iterm connect [$block findNet $net_name]
+    }
+    foreach cell $::port_leaf_cells {
+      lassign $cell buffer leaf
+      [$buffer findITerm A] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $leaf
+    }
+    detailed_placement
+    global_route -end_incremental
+    read_sdc $::env(BGU_ROOT)/flow/bgu_flow.sdc
+    estimate_parasitics -global_routing
+  } else {
+    puts [format "port_leaves: worst port register %.1f ps from the mean after the step against %.1f ps before, step kept" \
+      [expr {1e12 * $offset_after}] [expr {1e12 * $::port_leaf_offset_before}]]
+  }
   clock_report $::env(OWN_REPORTS)/clock_tree_grt_ports.rpt
 
   ::bgu_stock_repair_timing_helper {*}$args

@@ -5,6 +5,8 @@
 # by more than PORT_LEAF_LATE_PS at the slow corner get a BUFx12 leaf of their own, fed from the net one buffer
 # level above their leaf buffer, which takes about one buffer delay off their arrival.
 set block [ord::get_db_block]
+set ::port_leaf_moves {}
+set ::port_leaf_cells {}
 set late_limit [expr {$::env(PORT_LEAF_LATE_PS) * 1e-12}]
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 
@@ -18,6 +20,30 @@ proc driver_of {net} {
 proc is_clock_buffer {iterm} {
   expr {$iterm ne "NULL" && [string match BUF* [[[$iterm getInst] getMaster] getName]]}
 }
+
+# Worst distance of a port register from its clock's mean arrival, over every corner
+proc port_register_worst_offset {} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set port_pins [port_register_clock_pins]
+  set worst 0.0
+  dict for {clock pins} $latencies {
+    set by_corner {}
+    dict for {pin corners} $pins {
+      dict for {corner seconds} $corners { dict lappend by_corner $corner $seconds }
+    }
+    dict for {corner values} $by_corner {
+      set mean [expr {[tcl::mathop::+ {*}[lsort -real $values]] / [llength $values]}]
+      foreach pin $port_pins {
+        if {[dict exists $pins $pin $corner]} {
+          set worst [expr {max($worst, abs([dict get $pins $pin $corner] - $mean))}]
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+set ::port_leaf_offset_before [port_register_worst_offset]
 
 # Late port registers by leaf net
 set late {}
@@ -68,9 +94,11 @@ foreach net_name [lsort [dict keys $late]] {
   $leaf setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $leaf
+  lappend ::port_leaf_cells [list $buffer $leaf]
   set worst 0.0
   foreach register $registers {
     lassign $register iterm offset
+    lappend ::port_leaf_moves [list $iterm $net_name]
     $iterm disconnect
     $iterm connect $leaf
     set worst [expr {max($worst, $offset)}]
