@@ -659,7 +659,21 @@ before the step, because the estimator otherwise keeps a record of the step's
 edits and the timing repair stops with EST-0104. The new leaves load their feed
 net, and on run 30's tree, where 13 of them hung on one net, registers below
 it that the step left in place arrived 16 ps or more later, up to +51.5 ps.
-The step does not yet allow for that load.
+
+The stage therefore measures the worst port register's distance from the mean
+at every corner before and after the step, and takes the step back (registers
+onto their old leaves, new buffers removed, the changed nets routed again) when
+it made that distance larger. On run 30's tree the step is taken back and the
+stage reads -16.1 to +35.6 ps (run 31). Seven other forms of the step were
+tried on that tree (runs/19_port_leaves_and_release_1_1.rst). None brought the
+late side below the +34.1 ps that the tree had without the step, but for one
+that put six registers 51.2 ps early, and that one showed the cause of the late
+branch. There legalization moved the driver of
+``clknet_1_0_0_clk_regs`` by one row, the incremental route took that net over
+M6 in 50 um of guides instead of 122 um round the macros, and the buffer below
+it switched 28 ps earlier. The first global route's detour of that top-level net is what
+makes the south-west registers late, and routing such nets again on purpose is
+the better repair, which the flow does not make yet.
 
 Core reset at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1243,8 +1257,9 @@ were small: runs 26 and 27 both read +10.7 ps of setup after repair and
 inserted 870 hold buffers, with 37 and 42 cells resized, and run 28 read
 +10.1 ps with 869. The same step, carried through detailed routing, is the
 likely source of the spread in the table, which was not traced further.
-Detailed routing at a fixed thread count has not yet been run twice on one
-global route here.
+Detailed routing repeats as well: run 32 routed run 26's global route a second
+time on 8 threads, and its marker count after every pass and the DEF written
+from its database were the same as run 26's (md5 bc092f8f).
 
 A spread of 5.5 ps at SS lies inside the 10-ps setup margin of the flow, and
 both runs met setup at sign-off with 16 ps or more to spare. Hold moved by less

@@ -302,3 +302,21 @@ runs of the RTL alone, with no flow stage.
      - 0
      - port registers -21.4 to +51.5 ps about the mean at SS after the leaf step, over the 46.9-ps limit
      -
+   * - 31
+     - eight forms of the port leaf step on run 30's tree, a global route stage each, and the stage of commit 6c496f2 that takes the step back where it makes the spread worse (``runs/19_port_leaves_and_release_1_1.rst``)
+     - global route
+     - +11.5 after repair (6c496f2)
+     -
+     - 348 endpoints at global route (490 buffers) (6c496f2)
+     - 0
+     - port registers -16.1 to +35.6 ps about the mean at SS (6c496f2); the other forms -51.2 to +67.1
+     -
+   * - 32
+     - run 26's global route, detailed route stage again in a second checkout of commit 963b21b (``runs/19_port_leaves_and_release_1_1.rst``)
+     - detailed route; the same markers after every pass and the same DEF as run 26
+     -
+     -
+     -
+     -
+     - 0 routing markers
+     -

@@ -1,0 +1,145 @@
+Port leaves and release 1.1
+===========================
+
+Run 31 tried the global route stage's port leaf step in eight forms on run
+30's tree, each in a checkout of its own from run 30's ``4_cts.odb`` on 4
+threads, and judged each at global route. Run 32 routed run 26's global route
+a second time in detail to see whether detailed routing repeats.
+
+Port leaves on run 30's tree
+----------------------------
+
+Before the step the tree put the port registers of ``clk`` at -16.2 to +34.1 ps
+about the mean at SS. The step of run 30 hung a BUFx12 leaf for every late leaf
+on the feed net one buffer level up, 13 of them on ``clknet_4_3_0_clk_regs`` and
+10 on ``clknet_4_2_0_clk_regs``, nets that had fed two buffers each. A listing
+of the registers and of the arrival at each buffer above them, made in the
+stage's session, shows the cost. The buffer below the loaded feed net switched
+14 ps later than before, and a leaf the step had not touched went from under
++30 to +51.5 ps::
+
+    +51.5 u_fetch/bank_wdata[248]$_DFF_P_/CLK : clknet_leaf_220_clk_regs(10) <- clkbuf_leaf_220_clk_regs Y@449.9
+          | clknet_5_4__leaf_clk_regs(11) <- clkbuf_5_4__f_clk_regs Y@410.2
+          | clknet_4_2_0_clk_regs(12) <- clkbuf_4_2_0_clk_regs Y@354.6
+
+We tried seven other forms, each with a reason to expect less load on a shared
+net:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - form of the step
+     - port registers at SS after it (ps)
+     - hold endpoints (buffers)
+   * - none (the tree as built)
+     - -16.2 to +34.1
+     -
+   * - run 30: a leaf per late leaf on the feed net one level up
+     - -21.4 to +51.5
+     - 495 (314)
+   * - a new leaf beside the late one, on the leaf buffer's input net
+     - -16.7 to +42.8
+     -
+   * - the late registers onto the leaf buffer's input net, no new cell
+     - -16.8 to +67.1
+     -
+   * - as run 30, with the loaded feed nets' drivers made BUFx24
+     - -23.6 to +46.0
+     - 537 (351)
+   * - the late registers of a feed net in groups of at most 20, sorted by x
+     - -15.7 to +34.7
+     - 408 (585)
+   * - as run 30, the new leaves on a BUFx24 trunk per feed net, fed from the net above it
+     - -31.6 to +46.8
+     -
+   * - groups of 20 on a trunk per feed net
+     - -51.2 to +12.8
+     - 302 (402)
+   * - groups of 20, a trunk only where a feed net takes more than one group
+     - -16.1 to +38.0
+     -
+
+A new leaf on the leaf buffer's input net arrived later than the old leaf
+(+42.8 ps), since that net already had up to 25 loads. The trunks moved the
+load up one level, where it delayed every register below: in the last form the
+two trunks on ``clknet_2_0_0_clk_regs`` made the level-5 buffers below it 7 to
+10 ps later, and the sorter's ``r0_data`` registers rose to +38.0 ps.
+
+The form with groups on four trunks was the only one with a low late side, and
+not because of the step. Legalization after it moved ``clkbuf_1_0_0_clk_regs``
+by one row, so the incremental route took ``clknet_1_0_0_clk_regs`` again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``clknet_1_0_0_clk_regs``
+     - run 30
+     - groups on four trunks
+   * - guides per layer (um)
+     - M4 34.2, M5 88.3
+     - M4 6.3, M5 25.1, M6 18.2
+   * - ``clkbuf_2_0_0_clk_regs`` output at SS (ps)
+     - 306.0
+     - 278.1
+   * - mean clock arrival at SS (ps)
+     - 398.5
+     - 392.0
+
+The net's pins lie about 42 um apart. The first global route takes it round
+the south-west macros, and the whole branch below it arrives 28 ps late, which
+is why the port registers there are late at all. The form itself put the small
+groups on trunks with a single leaf 41 and 51 ps early, over the limit on the
+early side, and the reroute came by chance, so it was not adopted.
+
+The stage now keeps the step only where it helps. It measures the worst port
+register's distance from the mean at every corner before and after the step,
+and where the step made it larger, it puts the registers back on their leaves,
+removes the new buffers and routes the changed nets again (commit 6c496f2).
+On run 30's tree::
+
+    port_leaves: 28 leaf buffers added
+    port_leaves: worst port register 51.6 ps from the mean after the step against 34.2 ps before, step taken back
+    FIGURE port_register_spread_clk_slow_ps -16.1 35.6
+    FIGURE port_register_spread_clk_fast_ps -16.0 26.6
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - global route stage on run 30's tree
+     - run 30
+     - commit 6c496f2 (run 31)
+   * - port registers about the mean at SS (ps, limit 46.9)
+     - -21.4 to +51.5
+     - -16.1 to +35.6
+   * - setup after repair (ps, 10-ps margin)
+     - +11.5
+     - +11.5
+   * - hold endpoints (buffers)
+     - 495 (314)
+     - 348 (490)
+   * - overflow
+     - 0
+     - 0
+
+The late side is 1.5 ps above the tree's own, because the leaf nets were routed
+again. Routing the detoured top-level clock nets again after the first global
+route would remove the cause. That was not built or tried.
+
+Detailed routing twice
+----------------------
+
+Run 32 copied run 26's ``5_1_grt.odb``, guides and constraints into a checkout
+of commit 963b21b and ran the detailed route stage alone on 8 threads, as the
+flow runs it, while the run 31 stages shared the machine. It took 2 h 18 min
+against run 26's 2 h 04 min. The marker counts at every progress line and
+after every pass (69 lines, from 17,925 after the first pass to 0) were the
+same as run 26's, and the DEF written from each ``5_2_route.odb`` was
+identical (md5 bc092f8f, 58,565 routed nets).
+
+The release run's global route (run 33, on 8 threads under ``make signoff``)
+wrote the same DEF, netlist and guides as run 31's stage of the same commit on
+4 threads (md5 8c04936a, bfe86529 and 66487c81). Its SDC held the same lines,
+with four timing derate lines of the SRAM masters in another order.
