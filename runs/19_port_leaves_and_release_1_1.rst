@@ -15,8 +15,8 @@ on the feed net one buffer level up, 13 of them on ``clknet_4_3_0_clk_regs`` and
 10 on ``clknet_4_2_0_clk_regs``, nets that had fed two buffers each. A listing
 of the registers and of the arrival at each buffer above them, made in the
 stage's session, shows the cost. The buffer below the loaded feed net switched
-14 ps later than before, and a leaf the step had not touched went from under
-+30 to +51.5 ps::
+20 ps later than before the step (410.2 against 390.5 ps at SS), and a leaf
+the step had not touched went from under +30 to +51.5 ps::
 
     +51.5 u_fetch/bank_wdata[248]$_DFF_P_/CLK : clknet_leaf_220_clk_regs(10) <- clkbuf_leaf_220_clk_regs Y@449.9
           | clknet_5_4__leaf_clk_regs(11) <- clkbuf_5_4__f_clk_regs Y@410.2
@@ -60,6 +60,7 @@ net:
      - -16.1 to +38.0
      -
 
+The forms without hold figures were stopped once the step's report was out.
 A new leaf on the leaf buffer's input net arrived later than the old leaf
 (+42.8 ps), since that net already had up to 25 loads. The trunks moved the
 load up one level, where it delayed every register below: in the last form the
