@@ -124,18 +124,21 @@ route: $(STAMPS)/route.done
 # ECO ON THE ROUTED DATABASE
 # The ECO repairs the router's database against extracted parasitics and writes the route stage's result, from
 # which the final stage goes on. With nothing to repair it passes the routed database on unchanged. ECO_SCRIPT
-# names a script of further edits. ECO_MODE=metal takes only the reconnections listed in ECO_EDITS.
+# names a script of further edits, and ECO_REROUTE the nets to route again. ECO_MODE=metal takes only the
+# reconnections listed in ECO_EDITS.
 ECO_MODE ?= repair
 ECO_EDITS ?=
 ECO_SCRIPT ?=
+ECO_REROUTE ?= flow/eco_reroute.txt
 ECO_SETTINGS = ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=5 ECO_CLOCK_SLEW_PS=70 \
-	ECO_MODE=$(ECO_MODE) ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_SCRIPT=$(abspath $(ECO_SCRIPT))
+	ECO_MODE=$(ECO_MODE) ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_SCRIPT=$(abspath $(ECO_SCRIPT)) \
+	ECO_REROUTE=$(abspath $(ECO_REROUTE))
 ECO_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 ECO = $(ORFS) $(ECO_SETTINGS) ECO_DRC_REPORT=$(REPORTS)/5_route_drc.rpt ECO_PYTHON=$(PYTHON) run RUN_SCRIPT=$(BGU_ROOT)/flow/eco.tcl
 
 $(STAMPS)/eco.in: $(STAMPS)/route.done FORCE
 	@$(STAMP) $@ $(RESULTS)/5_route_drt.odb $(RESULTS)/route.guide $(REPORTS)/5_route_drc.rpt $(COMMON) \
-		flow/eco.tcl scripts/eco_wiring.py $(ECO_EDITS) $(ECO_SCRIPT) -- $(ECO_SETTINGS)
+		flow/eco.tcl scripts/eco_wiring.py $(ECO_EDITS) $(ECO_SCRIPT) $(ECO_REROUTE) -- $(ECO_SETTINGS)
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.in
 	rm -f $(RESULTS)/eco_after.def $(RESULTS)/5_route.odb

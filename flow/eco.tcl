@@ -298,6 +298,21 @@ foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
 }
 close $report
 
+# Nets with a marker that only sign-off finds
+# In run 33 the router's own check read no marker, and sign-off's routing check found a corner spacing on M3.
+# Each net listed in ECO_REROUTE is routed again, and a listed net that is not in the design stops the stage.
+if {$::env(ECO_REROUTE) ne ""} {
+  set listing [open $::env(ECO_REROUTE)]
+  foreach line [split [read $listing] "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string index $name 0] eq "#"} continue
+    set net [find_net $name]
+    if {$net eq "NULL"} { error "eco: $::env(ECO_REROUTE) names $name, which is not in the design" }
+    note_net $net
+  }
+  close $listing
+}
+
 set listing [open $results/eco_nets.txt w]
 foreach name [lsort [dict keys $changed]] { puts $listing $name }
 close $listing
