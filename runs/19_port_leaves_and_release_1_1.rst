@@ -4,7 +4,11 @@ Port leaves and release 1.1
 Run 31 tried the global route stage's port leaf step in eight forms on run
 30's tree, each in a checkout of its own from run 30's ``4_cts.odb`` on 4
 threads, and judged each at global route. Run 32 routed run 26's global route
-a second time in detail to see whether detailed routing repeats.
+a second time in detail to see whether detailed routing repeats. Run 33 was the
+release run of 1.1, ``make signoff`` from a clean checkout of commit 6c496f2.
+Its sign-off failed on one routing marker, so release 1.1 was not cut. Run 34
+was the metal-only trial on a copy of run 33's routed database, and run 35 the
+ECO stage with the marker's net routed again, on another copy.
 
 Port leaves on run 30's tree
 ----------------------------
@@ -144,3 +148,135 @@ The release run's global route (run 33, on 8 threads under ``make signoff``)
 wrote the same DEF, netlist and guides as run 31's stage of the same commit on
 4 threads (md5 8c04936a, bfe86529 and 66487c81). Its SDC held the same lines,
 with four timing derate lines of the SRAM masters in another order.
+
+Run 33: the release run
+-----------------------
+
+``make signoff`` ran from a clean checkout of commit 6c496f2 with an empty
+build folder on 8 threads, from 12:54. It reached the final database in 2 h 51
+min, 1 h 49 min of it in detailed routing (17,555 markers after the first pass,
+0 after the eighth). Its global route matched run 31's (above), and the stage
+took the port leaf step back. The ECO stage found three slew violations and
+one hold endpoint, added two buffers and one hold buffer, and routed six nets in
+136 s, with every other net's wiring kept::
+
+    eco: 3 edits, 6 nets to reroute
+    eco_wiring: 58137 of 58137 other nets keep their wiring, 0 were changed by the router
+
+Sign-off on the final database read::
+
+    FAIL  routing      5 of 6 items passed, 1809 s
+            fail rules/Corner_Spacing/M3: 1 in build/signoff/bgu/routing/violations.txt: net6378 and u_sorter/_00335_ at 63.315 40.401 um
+    SIGNOFF FAIL bgu (not signed off): 23 passed; failed: routing; open: bench, coverage, mutants, gatesim
+
+Neither net was routed by the ECO, and the router's own check had read no
+marker, so the spacing comes from the detailed route itself. Runs 25 and 26
+passed this check. Every other check passed, equiv, grid, ir and electrical
+among them, which had failed in run 26, and the open rows are the four of
+``signoff/pending``. ``signoff run signoff/bgu.toml --record`` in a checkout of
+the same commit on the same database read the same verdict. Its
+``runs/signoff.csv`` is not committed, since no release was cut from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - sign-off figure
+     - run 25 (release 1.0)
+     - run 33
+   * - setup slack at SS, TT, FF (ps)
+     - +21.6, +154.4, +218.3
+     - +17.2, +165.4, +231.0
+   * - hold slack at SS, TT, FF (ps)
+     - +7.2, +16.1, +6.2
+     - +16.4, +12.9, +9.8
+   * - port registers about the mean (ps, limit 46.9)
+     - 25.8
+     - 38.0
+   * - cells in the final database
+     - 57,462
+     - 58,055
+   * - cell area (um2)
+     - 8,146
+     - 8,217.8
+   * - utilization of the core in sign-off
+     - not recorded
+     - 55.7%
+   * - hold buffers at global route and in the ECO
+     - 570 and 0
+     - 490 and 1
+   * - power on the workload at SS (mW)
+     - 89.63
+     - 89.56
+   * - static drop, even bump phase, VDD and VSS
+     - 1.77%, 2.39%
+     - 1.77%, 2.38%
+   * - static drop, odd bump phase, VDD and VSS
+     - 2.57%, 1.90%
+     - ODD_PHASE
+   * - wire length (um)
+     - 373,968
+     - 377,418
+   * - routing markers in sign-off
+     - 0
+     - 1
+
+The port skew is 2.4 ps above the global route stage's figure (+35.6 ps) and
+8.9 ps inside the limit.
+
+Run 34: metal-only trial
+------------------------
+
+A copy of run 33's build took its routed database after the ECO
+(``5_route.odb``) as the router's, and ran the ECO stage in metal-only mode with
+the spare ``BUFx2`` of sorter cluster 1 put before the one load of
+``u_sorter/_15267_``::
+
+    connect spare_sorter_1_buf_2 A u_sorter/_15267_
+    connect spare_sorter_1_buf_2 Y eco_spare_net
+    connect u_sorter/_18776_ A1 eco_spare_net
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - ``u_sorter/_18776_/A1`` (ps)
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+   * - before
+     - +355.6
+     - +602.2
+     - +335.1
+     - +180.9
+   * - after, extracted
+     - +324.2
+     - +586.2
+     - +361.4
+     - +194.7
+
+Three nets were routed in 83 s and ``eco_wiring.py`` found the other 58,141
+nets unchanged. The final stage then wrote the GDS. A scratch sign-off
+configuration, ``signoff/bgu.toml`` with a ``[frozen]`` table that takes run 33's
+``6_final.odb`` as the start and keeps ``base_layers``, was run on the result
+with ``--only frozen,equiv,structure,routing,drc,lvs,slack,electrical``::
+
+METAL_RESULT
+
+Nothing of the trial is committed but this record.
+
+Run 35: the marker's net routed again
+-------------------------------------
+
+The ECO stage now routes again every net listed in ``ECO_REROUTE``
+(``flow/eco_reroute.txt``, which names ``net6378`` with the reason), and stops
+if a listed net is not in the design. Since two runs of one commit give the
+same layout (runs 30 to 32), a clean run of the same flow should meet the same
+marker on the same net. A copy of run 33's build ran the changed stage as
+``make eco`` runs it, from run 33's router database::
+
+    eco: 3 edits, 7 nets to reroute
+    eco_wiring: 58136 of 58136 other nets keep their wiring, 0 were changed by the router
+
+FIX_RESULT

@@ -113,22 +113,30 @@ above stay those of run 25 until that run.
   (runs/17_eco_incremental.rst). On a copy of run 26's routed database two
   slew buffers took 10 minutes, no other net's wiring changed, and sign-off's
   routing and drc passed on the result.
-- The global route stage takes the late port registers in name order, so
-  that two runs at 8 threads give the same result through global route
-  (doc/plan.rst, Repeatability; runs/18_spare_cells_and_repeatability.rst).
+- The global route stage takes the late port registers in name order, and
+  takes its port leaf step back where the step leaves a port register further
+  from the mean than before (doc/plan.rst, Clock tree and Repeatability). Two
+  runs of one commit at 8 threads give the same database through global route
+  (run 30) and through detailed route (run 32).
+- The ECO stage routes again the nets listed in `flow/eco_reroute.txt`, for
+  markers that sign-off finds and the router does not.
 - The hand-off SDCs are written by the timer with their reference pins
   resolved and need no sign-off helper (doc/integration.rst).
 - `make reset-delay-sim` simulates the reset promise at the handshake outputs
   on the final netlist with delays at SS and FF (doc/design_review.rst,
   finding 21), and `make signoff` runs it.
 
-Run 26 built commit 963b21b with the spare cells through sign-off
-(runs/18_spare_cells_and_repeatability.rst). It is not a release run. Its
-sign-off read SIGNOFF FAIL on four checks, each with a fix on main that no full
-run has been through yet: the revision tie cells had no supply connection
-(grid, ir), spare registers behind unit clock gates were undecided in the
-equivalence proof (equiv), and its ECO was stopped before it routed again, so
-two slew misses stayed (electrical).
+Run 33, `make signoff` from a clean checkout of commit 6c496f2, was to be the
+release run of 1.1 (runs/19_port_leaves_and_release_1_1.rst). Its sign-off
+read SIGNOFF FAIL on one check: routing found a corner spacing on M3 between
+`net6378` and `u_sorter/_00335_`, which the router's own check had not seen.
+Every other check passed, and the open rows were the four of `signoff/pending`.
+Setup was +17.2 ps at SS, hold +9.8 ps at FF, port skew 38.0 ps, with 58,055
+cells and 89.6 mW. Release 1.1 was therefore not cut, and `v1.1` does not
+exist. The ECO stage on main routes that net again (`flow/eco_reroute.txt`),
+which run 35 tried on a copy of run 33's database. The metal-only mode was
+tried on another copy (run 34) against a scratch sign-off configuration whose
+`[frozen]` table keeps the base layers.
 
 ## Layout of the repository
 
@@ -167,6 +175,7 @@ SIGNOFF PASS from `signoff` signs the block off.
 | `make reset-ports` | the slack at SS from the core reset synchronizer to the four handshake outputs, on the final database with the views' parasitics |
 | `make reset-delay-sim` | the reset promise at the four handshake outputs, simulated on the final netlist with delays at SS and FF, `rst_n` falling at 32 offsets across a `clk` period |
 | `make eco ECO_MODE=metal ECO_EDITS=FILE` | a metal-only ECO on the routed database: reconnections of existing cells only, with the slack of every touched pin |
+| `make eco ECO_REROUTE=FILE` | the ECO with the nets listed in FILE routed again (default `flow/eco_reroute.txt`), for markers that only sign-off finds |
 
 `make signoff` from a clean checkout of commit abc5a2e (run 25, 8 threads, build
 folder empty) took 3 h 27 min. It reached the end of detailed
@@ -188,22 +197,24 @@ mutants on the full bench, so these are judged on the other eleven runs there.
 - Setup margin: +21.6 ps at SS, on `mem_rvalid` to `u_fetch/mem_araddr`, port
   paths whose capture registers the global route stage moves up the clock tree
   to hold the port skew (runs/16_port_leaves_and_release.rst).
+- Release 1.1 is not cut. Run 33 failed sign-off's routing check on one
+  corner spacing marker left by the detailed router, whose own check read none.
+  The ECO stage on main routes the net again; the release run must be made
+  again from a clean checkout, with the metal-only trial on its database,
+  `--record`, the release note and the tag `v1.1`.
 - ECO: at release 1.0 an ECO with edits routes every signal net again (1 h 49
-  min in run 22). The markers of runs 18 and 19 came from extraction in the
-  same session, which rewrites every net's wiring without its patches. On main
-  the stage extracts in a session of its own and routes only the changed nets.
-  Held clock nets lose their non-default spacing for that route, and no check
-  looks for a changed net beside one. The metal-only trial waits for a release
-  database with spare cells.
-- Repeatability: up to release 1.0 two runs of one commit could differ from
-  global route on (setup at SS +21.6 and +16.1 ps). Main repeats through
-  global route (run 30); a second detailed route of one global route has not
-  been run.
-- Port skew on main: on run 30's tree the global route stage's port leaf step
-  left port registers up to +51.5 ps after the mean at SS, over sign-off's
-  46.9 ps. Registers it did not move arrived later once it hung 13 new leaves
-  on one feed net (runs/18_spare_cells_and_repeatability.rst). This must be
-  fixed and judged at global route before the release run of 1.1.
+  min in run 22). On main the stage extracts in a session of its own and routes
+  only the changed nets (six nets in 136 s in run 33). Held clock nets lose
+  their non-default spacing for that route, and no check looks for a changed
+  net beside one. The list of nets to route again for sign-off markers is
+  written by hand from a sign-off report.
+- Port skew: the global route stage's port leaf step is taken back where it
+  makes the spread worse, as on run 30's tree, where it left registers it did
+  not move up to +51.5 ps after the mean. Run 33 read 38.0 ps at sign-off
+  (limit 46.9). The late registers sit below `clknet_1_0_0_clk_regs`, which
+  the first global route takes round the south-west macros at about twice its
+  length. Routing such clock nets again on purpose is not built
+  (runs/19_port_leaves_and_release_1_1.rst).
 - Rate: `test=alternating` (64-entry chunks of one entry per cell between
   16-entry chunks) measures 9.43 cycles per entry against 8. Writeback must read
   the dense chunk's 64 cells in grid order from one single-port macro, and the
