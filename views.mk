@@ -97,6 +97,7 @@ signoff:
 		"scan_shift=$(PYTHON) scripts/scan_shift.py --odb $(FINAL_DB) --build $(CHECK_DIR)/scan" \
 		"reset_xcheck=$(PYTHON) scripts/reset_xcheck.py --build $(CHECK_DIR)/xcheck" \
 		"reset_xcheck_gates=$(PYTHON) scripts/reset_xcheck.py --gates $(RESULTS)/6_final.v --build $(CHECK_DIR)/xcheck_gates" \
+		"placed_checks=$(SUBMAKE) checks" \
 		"final_def=$(SUBMAKE) final-def" \
 		"check_floorplan=$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF) --config flow/floorplan.mk" \
 		"utilization=$(PYTHON) scripts/utilization.py $(FINAL_DEF)" \

@@ -169,7 +169,7 @@ SIGNOFF PASS from `signoff` signs the block off.
 | `make ci` | the test command: model and script tests, the reset X check, `signoff run --only lock,design,bench,mutants,coverage` on `signoff/bgu.toml` and on `signoff/bgu_function.toml`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow up to each stage, to GDS at `final`; each stage reruns only when the content of its inputs changes |
 | `make views`, `make views-check` | the hand-off views from the final database into `build/views/` (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists and SDC, doc/integration.rst), and their check against the routed block with a wrapper timed from LEF and Liberty |
-| `make signoff` | everything above from the RTL, then `signoff run` (both bump phases), the function checks of `bgu_function.toml` with gate-level simulation, the scan shift and reset X checks, the layout checks on the final database (spare cells and revision field among them), the views and their check, the reset-to-port slack and the reset simulation with delays; every step runs and a summary follows |
+| `make signoff` | everything above from the RTL, then `signoff run` (both bump phases), the function checks of `bgu_function.toml` with gate-level simulation, the scan shift and reset X checks, the layout checks on the placed and final databases (spare cells and revision field among them), the views and their check, the reset-to-port slack and the reset simulation with delays; every step runs and a summary follows |
 | `make grt`, `make drt-trial` | a trial global route of the placed design and a detailed route of the macro nets |
 | `make checks`, `make scan-shift` | the project's own checks and the scan shift on the placed database |
 | `make reset-ports` | the slack at SS from the core reset synchronizer to the four handshake outputs, on the final database with the views' parasitics |
