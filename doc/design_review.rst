@@ -332,7 +332,12 @@ revision field and a metal-only ECO.
      - medium
      - The metal-only trial is made on the routed database of the release run
        that carries the spare cells, once that run exists.
-     - the metal-only trial on the release 1.1 database (not yet run)
+     - the metal-only trial on a copy of run 33's routed database, the run
+       made for release 1.1, against a scratch sign-off configuration whose
+       ``[frozen]`` table keeps ``base_layers``: 0 cells added, removed,
+       resized or moved, equiv passed (``runs/19_port_leaves_and_release_1_1.rst``,
+       run 34). Release 1.1 itself is not cut yet, so the trial is repeated on
+       its database.
    * - 26
      - The ECO stage inserts clock buffers, repairs slew and timing, removes and
        places fillers and legalizes. Under a metal-only edit each of these adds
@@ -344,5 +349,6 @@ revision field and a metal-only ECO.
        repairing them, and fails if any instance is added, moved, resized or
        removed.
      - the metal-only mode of ``flow/eco.tcl``, rehearsed on a copy of run
-       26's routed database (``runs/17_eco_incremental.rst``); the trial on the
-       release 1.1 database (not yet run)
+       26's routed database (``runs/17_eco_incremental.rst``); the trial on a
+       copy of run 33's routed database, where sign-off's ``base_layers`` read 0
+       changes (run 34)

@@ -1297,6 +1297,15 @@ detailed placement, and it fails if any cell was added, moved, resized or
 removed. After the route it extracts the result and reports setup and hold of
 every touched pin at SS and FF, and it stops with an error, without writing
 ``5_route.odb``, on a negative slack or on new slew or capacitance violations.
+On a copy of run 33's routed database a spare buffer put into one net left
+sign-off's ``base_layers`` with 0 changes (run 34).
+
+Sign-off's routing check can find a marker that the router's own check does
+not, as one corner spacing on M3 in run 33. The nets of such markers are listed
+in ``flow/eco_reroute.txt``, and the stage routes them again with the changed
+nets. Since two runs of a commit give the same layout, the same net carries the
+same marker in the next run. A listed net that is not in the design stops the
+stage, so a list left from an older layout is never passed over.
 
 Power grid
 ----------

@@ -320,3 +320,30 @@ runs of the RTL alone, with no flow stage.
      -
      - 0 routing markers
      -
+   * - 33
+     - ``make signoff`` from a clean checkout of commit 6c496f2, for release 1.1 (``runs/19_port_leaves_and_release_1_1.rst``)
+     - GDS; the ECO added 2 slew buffers and 1 hold buffer and routed 6 nets; sign-off on the final database (SIGNOFF FAIL: routing, one corner spacing marker on M3)
+     - +11.5 after repair at global route; +17.2 at sign-off
+     - 0
+     - +9.8 at sign-off; 348 endpoints at global route (490 buffers)
+     - 0
+     - 1 routing marker in sign-off, 0 in the router; drc and lvs passed; port skew 38.0 ps
+     - 8,217.8 (58,055 cells)
+   * - 34
+     - metal-only ECO on a copy of run 33's routed database, a spare BUFx2 put before one load, against a scratch ``[frozen]`` configuration keeping ``base_layers``
+     - GDS; sign-off subset: frozen (0 changes), equiv, drc, lvs, slack, electrical passed, routing failed on run 33's marker
+     -
+     -
+     -
+     -
+     - 3 nets routed; 0 other nets changed
+     -
+   * - 35
+     - ECO stage with ``flow/eco_reroute.txt`` on a copy of run 33's router database
+     - GDS; sign-off routing, drc, slack, electrical and clocks passed
+     - +17.2 at sign-off
+     - 0
+     - +9.8 at sign-off
+     -
+     - 0 routing markers; 7 nets routed, 0 other nets changed
+     -

@@ -133,8 +133,10 @@ read SIGNOFF FAIL on one check: routing found a corner spacing on M3 between
 Every other check passed, and the open rows were the four of `signoff/pending`.
 Setup was +17.2 ps at SS, hold +9.8 ps at FF, port skew 38.0 ps, with 58,055
 cells and 89.6 mW. Release 1.1 was therefore not cut, and `v1.1` does not
-exist. The ECO stage on main routes that net again (`flow/eco_reroute.txt`),
-which run 35 tried on a copy of run 33's database. The metal-only mode was
+exist. The ECO stage on main routes that net again (`flow/eco_reroute.txt`).
+On a copy of run 33's router database (run 35) it routed seven nets, kept
+every other net's wiring, and sign-off's routing, drc, slack, electrical and
+clocks checks passed on the result. The metal-only mode was
 tried on another copy (run 34) against a scratch sign-off configuration whose
 `[frozen]` table keeps the base layers.
 
