@@ -94,8 +94,8 @@ eight lane bands are four; and an ECO with edits routes every signal net again.
 
 ## Since release 1.0
 
-Main carries these changes, which no release run has built yet. The figures
-above stay those of run 25 until that run.
+Main carries these changes, from which no release has been cut yet. The
+figures above stay those of run 25 until one is.
 
 - Spare cells (doc/plan.rst, Spare cells): 34 clusters of gates, two scan
   registers, a clock gate and a tie cell each, 578 cells and about 1% of the
@@ -136,9 +136,10 @@ cells and 89.6 mW. Release 1.1 was therefore not cut, and `v1.1` does not
 exist. The ECO stage on main routes that net again (`flow/eco_reroute.txt`).
 On a copy of run 33's router database (run 35) it routed seven nets, kept
 every other net's wiring, and sign-off's routing, drc, slack, electrical and
-clocks checks passed on the result. The metal-only mode was
-tried on another copy (run 34) against a scratch sign-off configuration whose
-`[frozen]` table keeps the base layers.
+clocks checks passed on the result. The metal-only mode put a spare buffer
+into one net on another copy (run 34), and a scratch sign-off configuration
+whose `[frozen]` table keeps the base layers read 0 cells added, removed,
+resized or moved, with equiv passing.
 
 ## Layout of the repository
 
