@@ -153,8 +153,9 @@ Run 33: the release run
 -----------------------
 
 ``make signoff`` ran from a clean checkout of commit 6c496f2 with an empty
-build folder on 8 threads, from 12:54. It reached the final database in 2 h 51
-min, 1 h 49 min of it in detailed routing (17,555 markers after the first pass,
+build folder on 8 threads and took 4 h 09 min, with runs 31, 32, 34 and 35 and
+a second sign-off run sharing the machine for parts of it. It reached the final
+database in 2 h 46 min, 1 h 49 min of it in detailed routing (17,555 markers after the first pass,
 0 after the eighth). Its global route matched run 31's (above), and the stage
 took the port leaf step back. The ECO stage found three slew violations and
 one hold endpoint, added two buffers and one hold buffer, and routed six nets in
@@ -252,9 +253,9 @@ database:
    * - views and their check
      - views written at SS, TT and FF, one corner a session; views_check PASS, the hand-off SDCs read without the sign-off helper
    * - reset simulation with delays, SS and FF
-     - RESET_SIM_RESULT
+     - 32 offsets each for an eight-cycle reset and a 300-ps pulse: outputs fell 374 to 434 ps after ``rst_n`` at SS and 206 to 251 ps at FF, at least 1,373 ps before their deadline
    * - reset to the handshake outputs at SS
-     - RESET_PORTS_RESULT
+     - +52.6 ps (``mem_rready``) to +129.8 ps (``bev_valid``), at least 10 needed; run 25 read +143.5 to +153.0, and the drop was not traced
 
 ``make signoff`` builds the placed database through ``make final``, which runs
 no checks, so the slice, spare and revision checks after detailed placement
