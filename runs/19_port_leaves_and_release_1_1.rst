@@ -175,7 +175,9 @@ marker, so the spacing comes from the detailed route itself. Runs 25 and 26
 passed this check. Every other check passed, equiv, grid, ir and electrical
 among them, which had failed in run 26, and the open rows are the four of
 ``signoff/pending``. ``signoff run signoff/bgu.toml --record`` in a checkout of
-the same commit on the same database read the same verdict. Its
+the same commit on the same database read the same verdict, and its lock
+check passed there, where the locked limits were beside the checkout. In the
+release checkout they were not, so ``lock`` read not applicable. Its
 ``runs/signoff.csv`` is not committed, since no release was cut from it.
 
 .. list-table::
