@@ -51,6 +51,7 @@ module bgu
   logic core_rst_sync_n;
   logic reg_rst_sync_n;
   logic core_pin_rst_n;
+  logic handshake_rst_n;
   logic core_rst_n;
 
   bgu_reset_sync u_core_reset_sync (
@@ -75,6 +76,14 @@ module bgu
     .rst_n     (core_pin_rst_n)
   );
 
+  // Both resets low together, as at power-on, clear the reset handshake without a clk edge
+  bgu_reset_sync u_handshake_reset_sync (
+    .clk       (clk),
+    .arst_n    (rst_n || reg_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (handshake_rst_n)
+  );
+
   // Scan chains are stitched by the flow
   logic unused_scan_in;
 
@@ -87,7 +96,7 @@ module bgu
   logic [7:0]  scale_one;
   logic [7:0]  scale_two;
   logic [4:0]  shift;
-  logic        running;
+  logic        running_next;
   logic        entry_accepted;
   logic        entry_illegal;
   logic        entry_spill;
@@ -113,6 +122,7 @@ module bgu
     .reg_rdata      (reg_rdata),
     .clk            (clk),
     .rst_n          (core_rst_sync_n),
+    .handshake_rst_n (handshake_rst_n),
     .test_enable    (scan_enable),
     .core_rst_n     (core_rst_n),
     .base           (base),
@@ -120,7 +130,7 @@ module bgu
     .scale_one      (scale_one),
     .scale_two      (scale_two),
     .shift          (shift),
-    .running        (running),
+    .running_next   (running_next),
     .entry_accepted (entry_accepted),
     .entry_illegal  (entry_illegal),
     .entry_spill    (entry_spill),
@@ -168,7 +178,7 @@ module bgu
     .entry_tready     (sorter_tready),
     .entry_tdata      (entry_tdata),
     .entry_tlast      (entry_tlast),
-    .running          (running),
+    .running_next     (running_next),
     .entry_accepted   (entry_accepted),
     .entry_illegal    (entry_illegal),
     .entry_spill      (entry_spill),

@@ -16,6 +16,7 @@ module bgu_regs
   // Core side, clk
   input  logic                  clk,
   input  logic                  rst_n,           // synchronized rst_n
+  input  logic                  handshake_rst_n, // both resets low, synchronized to clk
   input  logic                  test_enable,
   output logic                  core_rst_n,
 
@@ -25,7 +26,7 @@ module bgu_regs
   output logic [7:0]            scale_one,
   output logic [7:0]            scale_two,
   output logic [4:0]            shift,
-  output logic                  running,
+  output logic                  running_next,    // RUNNING after this clk edge
 
   // Events and idle levels
   input  logic                  entry_accepted,
@@ -43,14 +44,19 @@ module bgu_regs
 );
 
   // CORE RESET HANDSHAKE, CLK SIDE
-  // core_token is held through a reset until the front end has echoed it, so the front end sees
-  // every rise and every fall, and the core leaves reset only on an echo that follows its fall
+  // core_token is held through a core reset until the front end has echoed it, so the front end sees
+  // every rise and every fall, and the core leaves reset only on an echo that follows its fall.
+  // handshake_rst_n clears it only while the front end is in reset as well, and masks it at once
+  // because clk may not run yet at power-on.
   logic core_active;
   logic core_token;
+  logic token_level;
   logic seen_sync;
 
   always_ff @(posedge clk) begin
-    if (!core_active && !seen_sync) begin
+    if (!handshake_rst_n) begin
+      core_token <= 1'b0;
+    end else if (!core_active && !seen_sync) begin
       core_token <= 1'b0;
     end else if (!core_token && seen_sync && rst_n) begin
       core_token <= 1'b1;
@@ -66,10 +72,12 @@ module bgu_regs
   end
 
   assign core_rst_n = rst_n && core_active;
+  assign token_level = core_token && handshake_rst_n;
 
   // FRONT END, REG_CLK
   logic        core_active_sync;
   logic        reset_seen;
+  logic        seen_level;
   logic        ack_sync;
   logic        cross_req;
   logic        cross_we;
@@ -87,7 +95,7 @@ module bgu_regs
   bgu_sync u_active_sync (
     .clk   (reg_clk),
     .rst_n (reg_rst_n),
-    .d     (core_token),
+    .d     (token_level),
     .q     (core_active_sync)
   );
 
@@ -114,6 +122,9 @@ module bgu_regs
       end
     end
   end
+
+  // reg_rst_n asserts without a reg_clk edge, so the echo is withdrawn also while reg_clk is stopped
+  assign seen_level = reset_seen && reg_rst_n;
 
   assign core_reset_status = !core_pin_rst_n || reset_pending || !core_active_sync;
   assign local_access = (reg_addr == ADDR_ID) || (reg_addr == ADDR_CORE);
@@ -183,8 +194,8 @@ module bgu_regs
 
   bgu_sync u_seen_sync (
     .clk   (clk),
-    .rst_n (1'b1),
-    .d     (reset_seen),
+    .rst_n (handshake_rst_n),
+    .d     (seen_level),
     .q     (seen_sync)
   );
 
@@ -256,9 +267,14 @@ module bgu_regs
 
   // CONTROL AND STATUS
   logic running_held;
+  logic running;
   logic ctrl_write;
+  logic start_write;
+  logic stop_write;
 
   assign ctrl_write = access && cross_we && (cross_addr == ADDR_CTRL);
+  assign start_write = ctrl_write && cross_wdata[0];
+  assign stop_write = ctrl_write && cross_wdata[1];
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -268,10 +284,10 @@ module bgu_regs
       status_idle <= 1'b1;
     end else begin
       status_idle <= sorter_idle && fetch_idle && gather_idle && rob_idle && writeback_idle;
-      if (ctrl_write && cross_wdata[0]) begin
+      if (start_write) begin
         running_held <= 1'b1;
         stop_pending <= 1'b0;
-      end else if (ctrl_write && cross_wdata[1]) begin
+      end else if (stop_write) begin
         stop_pending <= 1'b1;
       end else if (stop_pending && !mid_chunk) begin
         running_held <= 1'b0;
@@ -286,8 +302,10 @@ module bgu_regs
   end
 
   // The sorter looks at running only for the first entry of a chunk, so a pending stop
-  // withdraws it at once and the chunk in progress still completes
+  // withdraws it at once and the chunk in progress still completes. Its ready register takes
+  // the value after this edge, so that no first entry is taken on the edge after a STOP.
   assign running = running_held && !stop_pending;
+  assign running_next = start_write || (running && !stop_write);
 
   // COUNTERS
   logic [5:0]       counter_event;

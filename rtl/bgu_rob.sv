@@ -243,15 +243,31 @@ module bgu_rob
   assign read_data = macro_data[read_buf_delayed];
 
   // CHECKS
-  // Bank read (cycle 1) to macro write is WRITE_STAGE cycles for the last half and one more for a held half
+  // Bank read (cycle 1) to macro write is WRITE_STAGE cycles for the last half and one more for a held half.
+  // Both look back past a short reset, so they wait until the core has been out of reset that long.
+  logic [3:0] cycles_out_of_reset;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      cycles_out_of_reset <= '0;
+    end else if (cycles_out_of_reset <= 4'(WRITE_STAGE)) begin
+      cycles_out_of_reset <= cycles_out_of_reset + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && (cycles_out_of_reset > 4'(WRITE_STAGE))) begin
       assert (write_enable == $past(pass_valid && (pass_half == LAST_HALF), WRITE_STAGE))
         else $error("ROB write latency differs from %0d cycles", WRITE_STAGE);
       if (PASSES_PER_GROUP > 1) begin
         assert (!$past(pass_valid && !pass_half, WRITE_STAGE + 1) || write_enable)
           else $error("held half-row not written within 8 cycles of its bank read");
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
       assert (!(write_enable && read_valid && (write_buf == read_buf)))
         else $error("ROB buffer read and written in one cycle");
       assert (!(first_pass && start_valid && (mark_buf == start_buf)))

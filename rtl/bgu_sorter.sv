@@ -11,7 +11,7 @@ module bgu_sorter (
   input  logic             entry_tlast,
 
   // REGISTERS
-  input  logic             running,
+  input  logic             running_next,    // RUNNING after this edge
   output logic             entry_accepted,
   output logic             entry_illegal,
   output logic             entry_spill,
@@ -66,7 +66,7 @@ module bgu_sorter (
   assign chunk_next = taken ? ~entry_tlast : in_chunk;
   assign buf_next = (taken & entry_tlast) ? ~fill_buf : fill_buf;
 
-  // The first entry of a chunk is refused unless running was set in the cycle before.
+  // The first entry of a chunk is refused unless the block is running after this edge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
@@ -74,7 +74,7 @@ module bgu_sorter (
       fill_buf <= 1'b0;
       arrival <= '0;
     end else begin
-      ready_q <= chunk_next | (running & ~in_use[buf_next]);
+      ready_q <= chunk_next | (running_next & ~in_use[buf_next]);
       in_chunk <= chunk_next;
       fill_buf <= buf_next;
       if (taken & entry_tlast) begin

@@ -89,16 +89,17 @@ reason = "full scan is swapped in and stitched by placement after synthesis, and
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-to = ["u_core_reset_sync.meta", "u_core_reset_sync.held", "u_core_pin_sync.meta", "u_core_pin_sync.held", "u_reg_reset_sync.meta", "u_reg_reset_sync.held"]
+to = ["u_core_reset_sync.meta", "u_core_reset_sync.held", "u_core_pin_sync.meta", "u_core_pin_sync.held", "u_reg_reset_sync.meta", "u_reg_reset_sync.held", "u_handshake_reset_sync.meta", "u_handshake_reset_sync.held"]
 modes = ["func"]
 reason = "asynchronous resets, released through bgu_reset_sync in each domain that they reset"
 
 # The core's internal reset, which core_active holds, also clears the second stage of u_req_sync. A request cut by
-# it is withdrawn by the front end and raised again once the core is back.
+# it is withdrawn by the front end and raised again once the core is back. The token and the echo are masked by the
+# synchronized resets, which assert without a clock edge, so that both are defined at power-on with a clock stopped.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.cross_req", "u_regs.reset_seen", "u_regs.core_token", "u_regs.cross_ack"]
-gated_by = ["u_regs.core_active"]
+gated_by = ["u_regs.core_active", "u_handshake_reset_sync.held", "u_reg_reset_sync.held"]
 reason = "handshake levels of the register port, each through a two-flop bgu_sync"
 
 [[crossing]]
