@@ -67,7 +67,8 @@ against the 3% limit.
 Clocks and timing views
 -----------------------
 
-Both clocks enter on the west edge. Port budgets count from the mean clock
+Both clocks enter on the west edge. In functional mode ``clk`` must run at least
+as fast as ``reg_clk``. Port budgets count from the mean clock
 arrival at the port registers, so a timing model of the block carries the clock
 insertion delay in its arcs. The chip's tree must balance the block's clock pin
 to that mean arrival, not to the model's longest clock path. In run 25 at SS the
@@ -195,8 +196,9 @@ in ``doc/interface.rst`` (Resets). The chip must provide the following:
   ``rst_n`` of any width resets the core, even one that spans no ``clk`` edge,
   as long as it reaches the clear pins of the synchronizer wider than the
   minimum pulse of ``DFFASRHQNx1`` (about 30 to 40 ps at SS in the kit library).
-  ``reg_rst_n`` has no stated minimum width, and the bench holds it low for at
-  least three ``reg_clk`` edges.
+  A pulse of ``reg_rst_n`` of any width resets the register front end, under
+  the same condition at the clear pins of its synchronizer. The bench holds
+  ``reg_rst_n`` low for at least three ``reg_clk`` edges.
 * Release may come at any phase of the clock, because the synchronizer takes up
   the metastability. The bench releases ``rst_n`` at random phases.
 * ``rst_n`` is asserted together with the reset of the entry source and of the
@@ -209,6 +211,9 @@ in ``doc/interface.rst`` (Resets). The chip must provide the following:
   reset until the register front end has seen the reset, so after ``rst_n``
   rises the core stays in reset while ``reg_clk`` is stopped or ``reg_rst_n``
   is low. After a short pulse this hold outlasts the synchronizer.
+
+``reg_clk`` may stop while the core runs. The core and its traffic go on, and an
+access in flight completes once ``reg_clk`` runs again.
 
 At power-on both resets must be asserted, because each clears only its own
 domain. The order of release is free. When ``rst_n`` rises first, the core waits
@@ -302,8 +307,8 @@ written to it. The values apply to every chunk taken after the next START.
 
 STOP makes the block refuse the first entry of the next chunk. RUNNING falls
 after the beat with ``entry_tlast``, or at once when no chunk is partly taken.
-IDLE rises only once the last beat of the last chunk has left, so ``bev_ready``
-must let the output drain before step 9 completes. A START written while a STOP
+IDLE waits for the last beat of the last chunk to leave, so ``bev_ready`` must
+let the output drain before step 9 completes. A START written while a STOP
 waits for the end of a chunk withdraws that STOP, and the block goes on to take
 the next chunk. START and STOP written together act as START alone, and a START
 while running with no STOP waiting has no effect.

@@ -302,7 +302,9 @@ The tile (tile_x, tile_y) of camera c starts at
 with the register fields counted in units of 2,048 bytes. The block reads each
 tile as one INCR burst of 64 beats of 32 bytes, so no burst crosses a 4 KiB
 boundary. It keeps at most two bursts outstanding, takes their data in order and
-may hold ``mem_rready`` low in any cycle. Tiles are fetched in gather order.
+may hold ``mem_rready`` low in any cycle. A burst is outstanding from its address
+transfer up to and including the transfer of its last beat. Tiles are fetched in
+gather order.
 Reading of a chunk's first tiles may start before the previous chunk has left.
 
 A beat with ``mem_rresp`` other than OKAY, or whose ``mem_rlast`` does not match
@@ -348,13 +350,14 @@ The port runs on ``reg_clk`` with a four-phase handshake:
 4. The next request may start in the cycle after ``reg_ack`` is seen low.
 
 An access to a register in the ``reg_clk`` domain (``ID``, ``CORE``) is
-acknowledged at any time, also during a core reset. ``reg_ack`` is high at the
-latest on the third ``reg_clk`` edge that samples ``reg_req`` high, counting the
+acknowledged at any time, also during a core reset. ``reg_ack`` is sampled high at
+the latest by the third ``reg_clk`` edge that samples ``reg_req`` high, counting the
 first such edge as one. A request raised within 4 ``reg_clk`` cycles of the rise
 of ``reg_rst_n`` may take up to 4 cycles more, because the front end leaves
 reset two to three cycles after the pin. An access to any other register
-crosses to the core and takes about 4 ``reg_clk`` cycles when the core is
-running.
+crosses to the core, and its ``reg_ack`` is sampled high at the latest by the
+fifth such ``reg_clk`` edge when the core is out of reset and both clocks run at
+their rated frequencies.
 
 Register map
 ~~~~~~~~~~~~
@@ -422,13 +425,14 @@ LANES = 4.
      - clk
      - RO, clear on write
      - 0
-     - 31:0 legal entries accepted
+     - 31:0 legal entries among the first 128 of a chunk
    * - 0x21
      - ``ILLEGAL``
      - clk
      - RO, clear on write
      - 0
-     - 31:0 entries dropped as illegal or past the 128th of a chunk
+     - 31:0 entries dropped as illegal or past the 128th of a chunk, so
+       ``ENTRIES`` + ``ILLEGAL`` counts every entry taken
    * - 0x22
      - ``DUPLICATE``
      - clk
@@ -455,7 +459,9 @@ LANES = 4.
      - 31:0 read beats with an error response or a misplaced ``mem_rlast``
 
 Counters wrap at 2^32. A write of any value to a counter clears it; an event in
-the same cycle is lost.
+the same cycle is lost. A counter has counted an entry, a read beat or the last
+beat of a chunk by the second ``clk`` edge after its transfer, and a duplicate
+before the first beat of its chunk leaves.
 
 Running and idle
 ~~~~~~~~~~~~~~~~
@@ -470,7 +476,8 @@ Writing START and STOP together acts as START alone.
 IDLE is 1 when no chunk is partly taken or waiting, no burst is outstanding, no
 tile data is held for use, no gather pass is in flight, both reorder buffers are
 empty and no output beat is waiting. It falls in the cycle after the first entry
-of a chunk is accepted and rises once the last beat of the last chunk has left.
+of a chunk is accepted and rises in the cycle after the last beat of the last
+chunk has left.
 
 The configuration registers (``SCALE``, ``BASE``, ``PITCH``) may be written only
 while RUNNING is 0 and IDLE is 1. A configuration write at any other time is

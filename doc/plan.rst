@@ -388,6 +388,10 @@ lanes`` and the window as ``FIGURE steady_from_ns`` and ``steady_to_ns``, and
 fails when cycles_per_entry x lanes is above 32. The window of ``test=workload``
 is also the steady state for the power analysis.
 
+Every rate run uses a read latency of 40 cycles without ``mem_rvalid`` gaps,
+``mem_arready`` and ``bev_ready`` always high, and an entry source that is always
+valid.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 60 20
@@ -397,7 +401,7 @@ is also the steady state for the power analysis.
      - cycles per entry, LANES = 4
    * - ``test=workload``
      - 10 chunks of 128 entries, 8 tiles of 16 entries a chunk, every {cell,
-       slot} once, read latency 40 cycles, no gaps, ``bev_ready`` high
+       slot} once
      - 8.0000
    * - ``test=uneven``
      - 12 chunks, tiles alternating 28 and 4 entries
