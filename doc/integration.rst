@@ -188,8 +188,10 @@ synchronized level.
      - the register front end, with ``reg_ack`` and ``reg_rdata``
      - ``u_reg_reset_sync`` on ``reg_clk``
 
-Neither reset clears the other domain's state, and either can be applied alone
-while the other domain runs. What each does at the ports and registers is given
+Neither reset alone clears the other domain's state, and either can be applied
+alone while the other domain runs. While both are low together, a third
+synchronizer on ``clk`` (``u_handshake_reset_sync``) clears the reset handshake
+between the domains. What each does at the ports and registers is given
 in ``doc/interface.rst`` (Resets). The chip must provide the following:
 
 * Assertion may come at any time, asynchronous to both clocks. A pulse of
@@ -216,8 +218,13 @@ in ``doc/interface.rst`` (Resets). The chip must provide the following:
 access in flight completes once ``reg_clk`` runs again.
 
 At power-on both resets must be asserted, because each clears only its own
-domain. The order of release is free. When ``rst_n`` rises first, the core waits
-for the front end as above. The bench's start-up releases ``reg_rst_n`` first and
+domain, and they must be low together for at least the minimum pulse above.
+That clears the reset handshake without a ``clk`` edge, so CORE_RESET reads 1
+from then until ``clk`` has run and the core has left reset, whatever the flops
+powered up to and whether ``clk`` runs or not. The order of release is free.
+When ``rst_n`` rises first, the core waits for the front end as above. When
+``clk`` starts only after both resets are released, the core's internal reset
+lasts four ``clk`` edges. The bench's start-up releases ``reg_rst_n`` first and
 the reset X check (``scripts/reset_xcheck.py``) releases ``rst_n`` first. Both
 hold the two resets low for about 30 ns with both clocks running, and no other
 power-on sequence has been simulated.

@@ -524,8 +524,10 @@ Resets
 
 Each reset is asserted asynchronously and released through a synchronizer in its
 own domain, so the logic leaves reset two to three cycles after the pin rises.
-Neither reset touches the other domain's state, and no port takes a transfer
-while the logic behind it is in reset.
+Neither reset alone touches the other domain's state, and no port takes a
+transfer while the logic behind it is in reset. While both are low together, as
+at power-on, the reset handshake between the domains is cleared without a clock
+edge, so CORE_RESET reads 1 until ``clk`` has run and the core has left reset.
 
 ``rst_n`` alone resets the core: chunks, tiles, gather, reorder buffers, output,
 configuration registers, STATUS and counters. A pulse of any width resets the

@@ -586,7 +586,15 @@ handshake, so they cross without synchronizers under a bounded
 scan mode the synchronizer passes the pin. Every other flop resets synchronously
 or not at all, because ASAP7 scan flops have no asynchronous reset. ``bgu_regs``
 holds the core's internal reset (``core_rst_n``) until the register front end has
-seen the core reset, as the interface's reset rules require.
+seen the core reset, as the interface's reset rules require. The token that
+carries the core's state to the front end has no reset of its own, because it
+must stay low through a core reset until the front end has echoed it. A third
+``bgu_reset_sync`` on ``clk`` (``u_handshake_reset_sync``), cleared while both
+reset pins are low, clears the token and the echo's synchronizer and masks the
+token without a clock edge. This gives the handshake a defined state at power-on
+with ``clk`` stopped, while a pulse of ``rst_n`` alone keeps the four-phase
+order. The echo is masked in the same way by the synchronized ``reg_rst_n``, so
+it is defined while ``reg_clk`` is stopped.
 
 Clock gates are ``bgu_icg`` instances (``ICGx1_ASAP7_75t_L``, test enable on
 ``scan_enable``), 24 at LANES = 4: one per lane, one per sorter buffer, one for

@@ -247,17 +247,21 @@ gather's entry count in its spill state, which nothing reads there.
 A third mutant, drawn before the ROB handover changed, drops the reset of the
 ROB's pass pipeline valid bits (`stage_valid`, `stage_end` and `write_valid` in
 `bgu_rob`). It is not in the present draw. Applied by hand to the RTL of
-49959f8, every bench run passed. It cannot be seen at the ports. The gather
-clears `pass_valid` and `pass_end` on the first edge of a core reset, so the pipe
-is empty after 7 edges in reset, or 8 with `write_valid`. The internal reset
-`core_rst_n` lasts at least 15 `clk` edges: after `rst_n` falls, `core_active`
-clears on the first edge and `core_token` on the second, the register front end
-needs three `reg_clk` edges (over 10 ns, so at least 10 `clk` edges) to raise
-`reset_seen`, and the echo takes two more `clk` edges before `core_active` is
-set again. During the reset the stale valid bits reach two kinds of state. Some
-is reset with priority in the same process (slot valid bits, occupied counts,
+49959f8, every bench run passed. After a pulse of `rst_n` alone it cannot be
+seen at the ports. The gather clears `pass_valid` and `pass_end` on the first
+edge of a core reset, so the pipe is empty after 7 edges in reset, or 8 with
+`write_valid`. At the rated clocks such a pulse holds the internal reset
+`core_rst_n` for at least 15 `clk` edges: `core_active` clears on the first
+edge and `core_token` on the second, the register front end needs three
+`reg_clk` edges (over 10 ns, so at least 10 `clk` edges) to raise `reset_seen`,
+and the echo takes two more `clk` edges before `core_active` is set again.
+During the reset the stale valid bits reach two kinds of state. Some is reset
+with priority in the same process (slot valid bits, occupied counts,
 `buffer_full`, `duplicate`). The rest is data without a reset in the design
 either (the lane registers, the held half-row, and one ROB row whose valid bit
 is clear and which writeback masks). `test=core_reset` resets the core with a
 pass in every stage, and its shortest internal reset, from a `rst_n` pulse
-shorter than a `clk` cycle, lasts 15 edges.
+shorter than a `clk` cycle, lasts 15 edges. This argument does not cover a
+power-on: when `clk` starts after both resets are released, the internal reset
+lasts four `clk` edges, so the mutant's stale valid bits could still be in the
+pipe when it ends. The mutant has not been tried on a power-on.
