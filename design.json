@@ -36,10 +36,10 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=uneven",
-      "+test=sparse",
       "+test=one_per_cell",
       "+test=grouped_empty",
       "+test=alternating",
+      "+test=short_tiles",
       "+test=stall",
       "+test=tags",
       "+test=core_reset",

@@ -13,9 +13,16 @@ module bgu_tb;
   logic rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
 
+  // clk stops low while clk_enable is 0, as before a power-on reset
+  bit clk_enable = 1'b1;
+
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
-    forever #(clk_period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period_ns / 2.0);
+      if (clk || clk_enable)
+        clk = ~clk;
+    end
   end
 
   // reg_clk starts at an odd offset so that its phase against clk keeps moving.
@@ -459,6 +466,7 @@ module bgu_tb;
   longint      first_accept_cycle [$];
   bit          entries_allowed = 1'b0;
   bit          stop_at_boundary = 1'b0;
+  longint      last_tlast_cycle = -1;
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -476,6 +484,8 @@ module bgu_tb;
           first_accept_cycle.push_back(cycle);
         source_taken_in_chunk = entry_tlast ? 0 : source_taken_in_chunk + 1;
         source_mid_chunk = !entry_tlast;
+        if (entry_tlast)
+          last_tlast_cycle = cycle;
         if (entry_tlast && stop_at_boundary) begin
           entries_allowed = 1'b0;
           stop_at_boundary = 1'b0;
@@ -914,6 +924,16 @@ module bgu_tb;
 
   // Cycles from the first entry of chunk 2 of the series to the first entry of
   // its last chunk, over the entries in between.
+  function automatic real series_rate(input int first, input int first_sent, input int count, output longint cycles,
+                                      output int entries);
+    entries = 0;
+    /* verilator unroll_disable */
+    for (int k = 2; k < count - 1; k++)
+      entries += sent_sizes[first_sent + k];
+    cycles = first_accept_cycle[first + count - 1] - first_accept_cycle[first + 2];
+    return real'(cycles) / real'(entries);
+  endfunction
+
   task automatic check_throughput(input int first, input int first_sent, input int count);
     longint cycles;
     int     entries;
@@ -922,12 +942,7 @@ module bgu_tb;
       fail("throughput: not every chunk of the series was taken");
       return;
     end
-    entries = 0;
-    /* verilator unroll_disable */
-    for (int k = 2; k < count - 1; k++)
-      entries += sent_sizes[first_sent + k];
-    cycles = first_accept_cycle[first + count - 1] - first_accept_cycle[first + 2];
-    cycles_per_entry = real'(cycles) / real'(entries);
+    cycles_per_entry = series_rate(first, first_sent, count, cycles, entries);
     /* verilator unroll_disable */
     for (int k = 1; k < count; k++)
       $display("chunk %0d: first entry taken in cycle %0d, %0d cycles after that of chunk %0d (%0d entries)", k,
@@ -1325,6 +1340,138 @@ module bgu_tb;
     reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, IDLE, "STATUS after reset");
   endtask
 
+  // POWER-ON WITH CLK STOPPED
+  localparam int CORE_FIRST = 0;        // rst_n 10 ns before reg_rst_n
+  localparam int TOGETHER = 1;
+  localparam int FRONT_FIRST = 2;       // reg_rst_n 10 ns before rst_n
+  localparam int FRONT_JUST_FIRST = 3;  // reg_rst_n less than one reg_clk cycle before rst_n
+
+  function automatic string order_name(input int order);
+    case (order)
+      CORE_FIRST: return "rst_n first";
+      TOGETHER: return "both together";
+      FRONT_FIRST: return "reg_rst_n first";
+      default: return "reg_rst_n just first";
+    endcase
+  endfunction
+
+  task automatic stop_clk();
+    clk_enable = 1'b0;
+    if (clk)
+      @(negedge clk);
+  endtask
+
+  task automatic start_clk();
+    clk_enable = 1'b1;
+  endtask
+
+  task automatic release_resets(input int order);
+    @(posedge reg_clk);
+    #(0.3 + real'(draw(44)) / 10.0);
+    case (order)
+      CORE_FIRST: begin
+        rst_n = 1'b1;
+        #10.0;
+        reg_rst_n = 1'b1;
+      end
+      TOGETHER: begin
+        rst_n = 1'b1;
+        reg_rst_n = 1'b1;
+      end
+      FRONT_FIRST: begin
+        reg_rst_n = 1'b1;
+        #10.0;
+        rst_n = 1'b1;
+      end
+      default: begin
+        reg_rst_n = 1'b1;
+        #(0.2 + real'(draw(46)) / 10.0);
+        rst_n = 1'b1;
+      end
+    endcase
+  endtask
+
+  // CORE is read back to back while clk is stopped, then until it falls once clk runs
+  task automatic core_reset_across_clk_start(input string what);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 8; i++)
+      reg_expect(ADDR_CORE, 32'hFFFF_FFFF, 32'h1, {what, ": CORE before clk starts"});
+    start_clk();
+    wait_core_ready();
+  endtask
+
+  // Both resets from time 0 with clk stopped, released in the given order
+  task automatic power_on(input int order);
+    string what;
+    what = $sformatf("power-on with clk stopped, %s", order_name(order));
+    clk_enable = 1'b0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (6) @(posedge reg_clk);
+    release_resets(order);
+    core_reset_across_clk_start(what);
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, IDLE, {what, ": STATUS"});
+  endtask
+
+  // The flops of the reset handshake keep whatever they held while clk is stopped, so stopping
+  // clk in traffic, or two clk edges into a core reset in traffic, gives the states of a power-on
+  // with the core active or with its token cleared. Both resets are then asserted with clk
+  // stopped and released in the given order.
+  task automatic power_on_after_traffic(input int order, input bit in_core_reset);
+    int    sizes [$];
+    int    first;
+    string what;
+    if (in_core_reset)
+      what = {"clk stopped two edges into a core reset, then both resets, ", order_name(order)};
+    else
+      what = {"clk stopped in traffic, then both resets, ", order_name(order)};
+    set_memory(40, 100, 0);
+    set_scale(1 + draw(255), 1 + draw(255), 6 + draw(6));
+    random_cameras(1'b0);
+    start_block();
+    first = first_accept_cycle.size();
+    fixed_sizes(sizes, 8, 16);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 3; k++) begin
+      build_chunk(sizes, PAIRS, 0, SHUFFLED);
+      send_chunk();
+    end
+    wait (first_accept_cycle.size() >= first + 2);
+    repeat (150 + draw(300)) @(posedge clk);
+    #(clk_period_ns * (0.1 + real'(draw(30)) / 100.0));
+    if (in_core_reset) begin
+      rst_n = 1'b0;
+      repeat (2) @(posedge clk);
+    end
+    stop_clk();
+    #(2.0 + real'(draw(40)) / 10.0);
+    rst_n = 1'b0;
+    #(real'(draw(20)) / 10.0);
+    reg_rst_n = 1'b0;
+    repeat (4) @(posedge reg_clk);
+    release_resets(order);
+    core_reset_across_clk_start(what);
+    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, IDLE, {what, ": STATUS"});
+    check_counters({what, ": counters"});
+    check_config_readback();
+
+    // short traffic after the reset
+    set_scale(1 + draw(255), 1 + draw(255), 6 + draw(6));
+    random_cameras(1'b0);
+    start_block();
+    fixed_sizes(sizes, 4, 8);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 2; k++) begin
+      build_chunk(sizes, PAIRS, 0, SHUFFLED);
+      send_chunk();
+    end
+    drain(20000, what);
+    check_counters(what);
+    stop_and_wait_idle();
+    $display("%s: done", what);
+  endtask
+
   // Pulse rst_n at a random phase. The sources and the sink are reset with it.
   task automatic pulse_core_reset(input int low_cycles);
     #(clk_period_ns * real'(draw(100)) / 100.0);
@@ -1339,7 +1486,7 @@ module bgu_tb;
     int sizes [$];
     int first;
     int first_sent;
-    set_memory(40, 100, 0);
+    set_memory(rate_latency, 100, 0);
     realistic_weights = 1'b1;
     set_scale(16, 8, 8);
     random_cameras(1'b0);
@@ -1358,45 +1505,106 @@ module bgu_tb;
     reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, RUNNING | IDLE, "STATUS after the workload");
   endtask
 
-  task automatic throughput_series(input int pattern, input int count);
+  localparam int UNEVEN = 0;
+  localparam int SPARSE = 1;
+  localparam int ONE_PER_CELL = 2;
+  localparam int GROUPED_EMPTY = 3;
+  localparam int ALTERNATING = 4;
+  localparam int SHORT_TILES = 5;
+
+  int rate_latency = 40;
+  int rate_draws = 0;
+
+  task automatic series_chunk(input int pattern, input int k);
     int sizes [$];
+    case (pattern)
+      UNEVEN: begin
+        sizes = '{28, 4, 28, 4, 28, 4, 28, 4};
+        build_chunk(sizes, PAIRS, 0, TILES_IN_ORDER);
+      end
+      SPARSE: begin
+        fixed_sizes(sizes, k % 2 == 0 ? 3 : 4, 16);
+        build_chunk(sizes, CELLS_ONCE, 0, TILES_IN_ORDER);
+      end
+      ONE_PER_CELL: begin
+        fixed_sizes(sizes, 4, 16);
+        build_chunk(sizes, CELLS_ONCE, 0, TILES_IN_ORDER);
+      end
+      GROUPED_EMPTY: begin
+        fixed_sizes(sizes, 2, 16);
+        build_chunk(sizes, GROUPED, k % 2, TILES_IN_ORDER);
+      end
+      ALTERNATING: begin
+        fixed_sizes(sizes, k % 2 == 0 ? 4 : 1, 16);
+        build_chunk(sizes, CELLS_ONCE, 0, TILES_IN_ORDER);
+      end
+      default: begin
+        sizes = '{1, 1, 1, 61, 1, 1, 1, 61};
+        build_chunk(sizes, PAIRS, 0, TILES_IN_ORDER);
+      end
+    endcase
+    send_chunk();
+  endtask
+
+  task automatic throughput_series(input int pattern, input int count, input string name);
     int first;
     int first_sent;
-    set_memory(40, 100, 0);
+    $display("%s: %0d chunks", name, count);
+    set_memory(rate_latency, 100, 0);
     set_scale(1 + draw(64), 1 + draw(64), 4 + draw(6));
     random_cameras(1'b0);
     start_block();
     first = first_accept_cycle.size();
     first_sent = sent_sizes.size();
     /* verilator unroll_disable */
-    for (int k = 0; k < count; k++) begin
-      case (pattern)
-        0: begin
-          sizes = '{28, 4, 28, 4, 28, 4, 28, 4};
-          build_chunk(sizes, PAIRS, 0, TILES_IN_ORDER);
-        end
-        1: begin
-          fixed_sizes(sizes, k % 2 == 0 ? 3 : 4, 16);
-          build_chunk(sizes, CELLS_ONCE, 0, TILES_IN_ORDER);
-        end
-        2: begin
-          fixed_sizes(sizes, 4, 16);
-          build_chunk(sizes, CELLS_ONCE, 0, TILES_IN_ORDER);
-        end
-        3: begin
-          fixed_sizes(sizes, 2, 16);
-          build_chunk(sizes, GROUPED, k % 2, TILES_IN_ORDER);
-        end
-        default: begin
-          fixed_sizes(sizes, k % 2 == 0 ? 4 : 1, 16);
-          build_chunk(sizes, CELLS_ONCE, 0, TILES_IN_ORDER);
-        end
-      endcase
-      send_chunk();
-    end
+    for (int k = 0; k < count; k++)
+      series_chunk(pattern, k);
     drain(20000, "throughput series");
     check_throughput(first, first_sent, count);
     check_counters("throughput series");
+  endtask
+
+  // A workload whose cells are drawn at random, measured over many draws. Each draw is a
+  // series of its own from an idle block, and the run is judged on the worst.
+  task automatic throughput_draws(input int pattern, input int count, input int draws);
+    real    rates [$];
+    real    rate;
+    real    median;
+    longint cycles;
+    int     entries;
+    int     first;
+    int     first_sent;
+    set_memory(rate_latency, 100, 0);
+    set_scale(1 + draw(64), 1 + draw(64), 4 + draw(6));
+    random_cameras(1'b0);
+    start_block();
+    /* verilator unroll_disable */
+    for (int d = 0; d < draws; d++) begin
+      first = first_accept_cycle.size();
+      first_sent = sent_sizes.size();
+      /* verilator unroll_disable */
+      for (int k = 0; k < count; k++)
+        series_chunk(pattern, k);
+      drain(40000, "throughput draws");
+      if (first_accept_cycle.size() < first + count) begin
+        fail("throughput: not every chunk of the series was taken");
+        return;
+      end
+      rate = series_rate(first, first_sent, count, cycles, entries);
+      $display("draw %0d: %.4f cycles per entry over %0d entries (%0d cycles)", d, rate, entries, cycles);
+      rates.push_back(rate);
+    end
+    check_counters("throughput draws");
+
+    rates.sort();
+    median = draws % 2 == 1 ? rates[draws / 2] : (rates[draws / 2 - 1] + rates[draws / 2]) / 2.0;
+    $display("FIGURE cycles_per_entry %.4f", rates[draws - 1]);
+    $display("FIGURE lanes %0d", LANES);
+    $display("throughput: worst %.4f, median %.4f, best %.4f cycles per entry over %0d draws at read latency %0d, limit %.4f",
+             rates[draws - 1], median, rates[0], draws, rate_latency, 32.0 / real'(LANES));
+    if (rates[draws - 1] * real'(LANES) > 32.0)
+      fail($sformatf("throughput: worst of %0d draws %.4f cycles per entry x %0d lanes is above 32", draws,
+                     rates[draws - 1], LANES));
   endtask
 
   task automatic test_random_traffic();
@@ -2109,6 +2317,127 @@ module bgu_tb;
     start_in_mid_chunk(1'b0, 32'h3);
     start_in_mid_chunk(1'b1, 32'h3);
     check_counters("START in mid-chunk");
+    stop_at_buffer_free();
+    check_counters("STOP at a freed chunk buffer");
+  endtask
+
+  // STATUS read three times after a STOP and judged at the entry port. RUNNING = 0 means that no
+  // chunk is partly taken and that no entry is taken until START.
+  task automatic status_after_stop(input string what);
+    logic [31:0] status;
+    longint      asked;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 3; i++) begin
+      asked = cycle;
+      reg_read(ADDR_STATUS, status);
+      if (!status[0] && source_mid_chunk)
+        fail($sformatf("%s: STATUS reads %h with %0d entries of a chunk taken", what, status, source_taken_in_chunk));
+      else if (!status[0]) begin
+        entries_allowed = 1'b0;
+        stop_at_boundary = 1'b0;
+      end else if (!source_mid_chunk && last_tlast_cycle < asked)
+        fail($sformatf("%s: STATUS reads %h after the STOP with no chunk partly taken", what, status));
+    end
+  endtask
+
+  // A STOP carried out around the cycle in which a chunk buffer becomes free and entry_tready rises
+  // for the first entry of a long chunk. Two one-entry chunks fill both buffers while read data is
+  // held, and the data is released a swept number of clk cycles before the reg_clk edge that raises
+  // the STOP. The first pass, with the STOP well after, measures when entry_tready rises.
+  realtime reg_edge_time = 0.0;
+  realtime clk_edge_time = 0.0;
+
+  always @(posedge reg_clk) reg_edge_time = $realtime;
+  always @(posedge clk) clk_edge_time = $realtime;
+
+  function automatic real clk_phase(input realtime at);
+    real cycles;
+    cycles = (at - clk_edge_time) / clk_period_ns;
+    return cycles - $floor(cycles);
+  endfunction
+
+  task automatic stop_at_buffer_free();
+    int      sizes [$];
+    int      first;
+    int      rise;
+    int      lead;
+    int      taken;
+    int      refused;
+    longint  release_cycle;
+    realtime target;
+    string   what;
+    rise = 0;
+    taken = 0;
+    refused = 0;
+    stop_and_wait_idle();
+    set_memory(1, 100, 0);
+    set_scale(1 + draw(255), 1 + draw(255), 6 + draw(6));
+    random_cameras(1'b0);
+    /* verilator unroll_disable */
+    for (int pass = -1; pass < 16; pass++) begin
+      lead = rise - 14 + pass;
+      what = pass < 0 ? "STOP in a long chunk" : $sformatf("STOP raised %0d cycles after the read data", lead);
+      start_block();
+      memory_gap_percent = 100;
+      first = first_accept_cycle.size();
+      /* verilator unroll_disable */
+      for (int k = 0; k < 2; k++) begin
+        sizes = '{1};
+        build_chunk(sizes, PAIRS, 0, KEEP_ORDER);
+        send_chunk();
+      end
+      sizes = '{50 + draw(15), 50 + draw(15)};
+      build_chunk(sizes, PAIRS, 0, SHUFFLED);
+      send_chunk();
+      wait (first_accept_cycle.size() == first + 2);
+      repeat (30) @(posedge clk);
+      #0.1;
+      if (entry_tready || !entry_tvalid)
+        fail({what, ": the long chunk does not wait for a chunk buffer"});
+
+      // The reg_clk edge is taken at one phase of clk, so that the STOP is carried out the same
+      // number of clk cycles after it in every pass and the sweep misses no cycle.
+      target = reg_edge_time;
+      while (target - real'(lead) * clk_period_ns < $realtime + 1.0 || clk_phase(target) < 0.2
+             || clk_phase(target) >= 0.6)
+        target += 5.0;
+      #(target - real'(lead) * clk_period_ns - $realtime);
+      @(posedge clk);
+      #0.1;
+      release_cycle = cycle;
+      memory_gap_percent = 0;
+      if (pass < 0) begin
+        while (!entry_tready) begin
+          @(posedge clk);
+          #0.1;
+        end
+        rise = int'(cycle - release_cycle);
+        $display("entry_tready rises %0d cycles after the read data is released", rise);
+        wait (source_taken_in_chunk >= 20);
+      end else
+        #(target - 4.0 - $realtime);
+      stop_block();
+      status_after_stop(what);
+      wait (!source_mid_chunk);
+      if (pass >= 0 && first_accept_cycle.size() == first + 3) begin
+        taken++;
+        $display("%s: long chunk taken", what);
+      end else if (pass >= 0) begin
+        refused++;
+        $display("%s: long chunk refused", what);
+      end
+      if (first_accept_cycle.size() == first + 2) begin
+        repeat (100) @(posedge clk);
+        if (first_accept_cycle.size() != first + 2)
+          fail({what, ": a chunk was taken after RUNNING fell"});
+        reg_expect(ADDR_STATUS, RUNNING, 32'h0, {what, ": STATUS with the long chunk refused"});
+        start_block();
+      end
+      drain(20000, what);
+    end
+    if (taken == 0 || refused == 0)
+      fail($sformatf("STOP sweep: long chunk taken %0d times and refused %0d times, so the sweep misses the free buffer",
+                     taken, refused));
   endtask
 
   // A START written while a chunk is partly taken leaves the chunk as it is and withdraws a STOP
@@ -2185,6 +2514,9 @@ module bgu_tb;
     seed_argument = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed_argument));
+    rate_draws = test_name == "alternating" ? 24 : test_name == "short_tiles" ? 6 : 0;
+    void'($value$plusargs("draws=%d", rate_draws));
+    void'($value$plusargs("latency=%d", rate_latency));
     seed = 64'(seed_argument) * 64'h2545_F491_4F6C_DD1D + 64'h1;
     test_random = seed ^ 64'h0123_4567_89AB_CDEF;
     source_random = seed ^ 64'h1111_2222_3333_4444;
@@ -2192,7 +2524,8 @@ module bgu_tb;
     request_random = seed ^ 64'h9999_AAAA_BBBB_CCCC;
     feature_seed = seed * 64'd7;
     $display("test %s seed %0d clk %.3f ns", test_name, seed_argument, clk_period_ns);
-    if (!(test_name inside {"workload", "random", "uneven", "sparse", "one_per_cell", "grouped_empty", "alternating", "stall", "tags", "core_reset", "reg_reset", "config"})) begin
+    if (!(test_name inside {"workload", "random", "uneven", "one_per_cell", "grouped_empty", "alternating", "short_tiles",
+                            "stall", "tags", "core_reset", "reg_reset", "config"})) begin
       $display("BENCH FAIL: unknown test %s", test_name);
       $finish;
     end
@@ -2221,16 +2554,7 @@ module bgu_tb;
     wait (arguments_read);
     if (test_name == "uneven") begin
       bring_up();
-      throughput_series(0, 12);
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (arguments_read);
-    if (test_name == "sparse") begin
-      bring_up();
-      throughput_series(1, 21);
+      throughput_series(UNEVEN, 12, "uneven");
       finish_run();
     end
   end
@@ -2239,7 +2563,9 @@ module bgu_tb;
     wait (arguments_read);
     if (test_name == "one_per_cell") begin
       bring_up();
-      throughput_series(2, 16);
+      throughput_series(SPARSE, 21, "sparse");
+      stop_and_wait_idle();
+      throughput_series(ONE_PER_CELL, 16, "one per cell");
       finish_run();
     end
   end
@@ -2248,7 +2574,7 @@ module bgu_tb;
     wait (arguments_read);
     if (test_name == "grouped_empty") begin
       bring_up();
-      throughput_series(3, 20);
+      throughput_series(GROUPED_EMPTY, 20, "grouped empty");
       finish_run();
     end
   end
@@ -2257,7 +2583,16 @@ module bgu_tb;
     wait (arguments_read);
     if (test_name == "alternating") begin
       bring_up();
-      throughput_series(4, 21);
+      throughput_draws(ALTERNATING, 21, rate_draws);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (arguments_read);
+    if (test_name == "short_tiles") begin
+      bring_up();
+      throughput_draws(SHORT_TILES, 10, rate_draws);
       finish_run();
     end
   end
@@ -2283,10 +2618,13 @@ module bgu_tb;
   initial begin
     wait (arguments_read);
     if (test_name == "core_reset") begin
-      bring_up();
+      power_on(CORE_FIRST);
       test_cold_start();
       stop_and_wait_idle();
       test_core_reset();
+      stop_and_wait_idle();
+      power_on_after_traffic(CORE_FIRST, 1'b1);
+      power_on_after_traffic(FRONT_FIRST, 1'b1);
       finish_run();
     end
   end
@@ -2294,8 +2632,12 @@ module bgu_tb;
   initial begin
     wait (arguments_read);
     if (test_name == "reg_reset") begin
-      bring_up();
+      power_on(TOGETHER);
       test_register_reset();
+      stop_and_wait_idle();
+      /* verilator unroll_disable */
+      for (int order = CORE_FIRST; order <= FRONT_JUST_FIRST; order++)
+        power_on_after_traffic(order, 1'b0);
       finish_run();
     end
   end
@@ -2311,7 +2653,8 @@ module bgu_tb;
 
   // WATCHDOG
   initial begin
-    #200_000;
+    wait (arguments_read);
+    #(200_000.0 + 30_000.0 * real'(rate_draws));
     $display("BENCH FAIL: watchdog at %0t in test %s, %0d beats received", $time, test_name, beats_received);
     $finish;
   end

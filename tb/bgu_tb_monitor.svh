@@ -41,8 +41,26 @@ module bgu_tb_monitor (
   bit           ar_held = 1'b0;
   logic [39:0]  araddr_held = '0;
 
+  // A fall of rst_n since the last edge, also while clk was stopped, starts a reset at this edge.
+  // A fall in the time step of the edge is a race and is left for the edge after.
+  bit      fell_since_edge = 1'b0;
+  realtime fell_time = -1.0;
+
+  initial fell_since_edge = !rst_n;
+
+  always @(negedge rst_n) begin
+    fell_since_edge = 1'b1;
+    fell_time = $realtime;
+  end
+
   always @(posedge clk) begin
     bit in_reset;
+    if (fell_since_edge && fell_time < $realtime) begin
+      core_checking = 1'b1;
+      rst_previous = 1'b0;
+      edges_since_release = 0;
+      fell_since_edge = 1'b0;
+    end
     in_reset = (!rst_n && !rst_previous) || (rst_n && edges_since_release < 2);
     if (!rst_n && !rst_previous)
       core_checking = 1'b1;
