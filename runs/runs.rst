@@ -348,7 +348,7 @@ runs of the RTL alone, with no flow stage.
      - 0 routing markers; 7 nets routed, 0 other nets changed
      -
    * - B2
-     - bench of commit 0763c0f on the RTL of commit a5eefc3, and on a copy of the tree at 9645a01 (``runs/36_bench_power_on_stop_rate.rst``)
+     - bench of commit 0763c0f on the RTL of commit a5eefc3, and on a copy of the tree at 9645a01 (``runs/20_bench_power_on_stop_rate.rst``)
      - design and bench only; on a5eefc3 every run passes but ``test=alternating`` (9.5681 worst of 24 draws) and ``test=short_tiles`` (9.1719); on 9645a01 ``test=core_reset``, ``test=reg_reset`` and ``test=config`` fail as well
      -
      -
