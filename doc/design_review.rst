@@ -53,7 +53,7 @@ revision field and a metal-only ECO.
        Valid bits are cleared on release. Since finding 18 writeback hands the
        buffer back when it starts it, clears the valid bits then, and the gather
        holds each pass until writeback has passed its cell.
-     - ``test=sparse``, ``test=stall`` (1,000 cycles of ``bev_ready`` low),
+     - ``test=one_per_cell`` (sparse series), ``test=stall`` (1,000 cycles of ``bev_ready`` low),
        bit-exact
    * - 4
      - Writeback that reads all 64 cells spends 256 cycles on every chunk: a
@@ -62,7 +62,7 @@ revision field and a metal-only ECO.
      - high
      - Read occupied cells only. Send the zero beat of an empty cell without a
        read while the reads run ahead.
-     - ``test=sparse`` (48- and 64-entry chunks)
+     - ``test=one_per_cell`` (sparse series of 48- and 64-entry chunks)
    * - 5
      - A core reset with 20 of 64 beats taken: after release the fetch takes the
        44 stale beats as its next tile and every later tile is shifted. A cut
@@ -177,15 +177,15 @@ revision field and a metal-only ECO.
      - At 8 lanes writeback spends 4 cycles per occupied cell and the gather 4
        per entry. A chunk of 64 one-slot cells needs 256 cycles of writeback,
        one single-port ROB macro per slot, while the next 48-entry chunk gathers
-       in 192, so the gather waits for the ROB buffer (``test=sparse`` at 8 lanes,
+       in 192, so the gather waits for the ROB buffer (sparse series at 8 lanes,
        4.003 cycles per entry against 4).
      - medium
      - LANES = 4, which also comes nearest the planned cell count. The gather
        then takes 8 cycles per entry against writeback's 4 per occupied cell,
        and writeback drops the paired-cell reads and second arithmetic path that
        only 8 lanes need.
-     - ``test=sparse`` (8.0 cycles per entry at LANES = 4), with
-       ``test=workload``, ``test=uneven``, ``test=one_per_cell`` and
+     - ``test=one_per_cell`` (8.0 cycles per entry at LANES = 4 in both
+       series), with ``test=workload``, ``test=uneven`` and
        ``test=grouped_empty``
    * - 17
      - At LANES = 4 run 11's synthesized netlist (53,540 cells, 6,949.8 um2) and
@@ -220,8 +220,9 @@ revision field and a metal-only ECO.
        did not meet the rate and cost about 11,000 cells, so they are not in
        the RTL. Listed as a miss after three attempts, with the case stated in
        the plan and the interface.
-     - ``test=alternating``: 9.4278 cycles per entry (37.7 against 32), 9.6500
-       (38.6) before the change. Pairing measured 8.4444 and the release by
+     - ``test=alternating``: up to 9.5681 cycles per entry over its 24 draws
+       and 9.6250 (38.5 against 32) over 9,600 draws; 9.4278 on the first
+       draw, 9.6500 (38.6) there before the change. Pairing measured 8.4444 and the release by
        slot and row 8.2222 (``runs/15_rate_attempts.rst``). With the cells in
        grid order a pair takes 646 cycles against 640. Listed miss in
        ``signoff/pending``. The plan bounds the case (A short chunk after a

@@ -568,8 +568,9 @@ left reset, and an access to a core register waits for that.
 Throughput and latency
 ----------------------
 
-At LANES = 4 the block gathers one entry every 8 cycles (32 / LANES) in steady
-state when all of these hold:
+The specification asks for one entry every 32 / LANES cycles in steady state
+(8 cycles at LANES = 4), provided tiles average at least 16 entries. The block
+holds that rate when all of these hold:
 
 * Tiles average at least 8 entries over every two neighbouring tiles in gather
   order.
@@ -580,20 +581,43 @@ state when all of these hold:
   3 O + 64 <= 8 E. Any next chunk of at least 32 entries meets this.
 * ``bev_ready`` is high.
 
+The first, second and fourth conditions can fail where tiles average 16
+entries, and the block then misses the rate. Two such workloads are listed
+misses, measured as ``doc/plan.rst`` (Measurement) describes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 28 18
+
+   * - workload (bench run)
+     - condition
+     - cycles per entry, LANES = 4
+     - x lanes, against 32
+   * - 10 chunks of 128 entries with tiles of 1, 1, 1, 61, 1, 1, 1, 61
+       entries in gather order, one entry per {cell, slot}, cells at random
+       (``test=short_tiles``)
+     - first and second
+     - 9.1719 on every draw, at read latencies up to 64 cycles
+     - 36.7
+   * - 21 chunks alternating 64 entries in four 16-entry tiles with 16 entries
+       in one tile, one entry per cell, cells at random
+       (``test=alternating``)
+     - fourth
+     - up to 9.6250, the worst of 9,600 draws at read latencies 1 to 100
+       (median 9.4681)
+     - 38.5
+
+Two one-entry tiles in a row gather in 16 cycles, while each burst takes at
+least 64 cycles of beats plus the read latency, so the two tile slots run dry.
 The fourth condition is the writeback of a chunk, 4 cycles per occupied cell and
 one per empty cell, against the gather of the next. Where it fails, the chunk
-after that waits for each cell it names until writeback has passed the cell, and
-the rate can be missed even though tiles average 16 entries. This is a known
-miss. 64-entry chunks with one entry per cell in four tiles, alternating with
-16-entry chunks of one tile and with the cells at random, measure 37.7 cycles
-per entry x lanes against 32 at 4 lanes (9.43 cycles per entry, bench run
-``test=alternating``). Writeback reads the dense chunk's 64 cells in grid order
-from one single-port memory per camera slot, 256 cycles against the short
-chunk's 128 of gather, and the first tile of the next dense chunk names cells
-over the whole grid. Three attempts on the RTL did not meet the rate, the best
-reaching 8.22 cycles per entry, and the one adopted gives the 9.43 above.
-``doc/plan.rst`` gives the cause in full and how cycles per entry is measured on
-the bench.
+after that waits for each cell it names until writeback has passed the cell.
+Writeback reads the dense chunk's 64 cells in grid order from one single-port
+memory per camera slot, 256 cycles against the short chunk's 128 of gather, and
+the first tile of the next dense chunk names cells over the whole grid. Three
+attempts on the RTL did not meet the rate in the alternating case.
+``doc/plan.rst`` gives the causes in full and how cycles per entry is measured
+on the bench.
 
 Results never depend on timing: any mix of gaps, stalls and backpressure gives
 the same beats.

@@ -176,7 +176,12 @@ up to 64 cycles with no gaps.
 Conditions
 ~~~~~~~~~~
 
-At LANES = 4 the rate of one entry every 8 cycles holds when all of these are met:
+The specification's condition for the rate is that tiles average at least 16
+entries. At LANES = 4 the rate of one entry every 8 cycles holds when all of
+these narrower conditions are met. A workload that meets the specification's
+condition but not the first, second or fifth of them misses the rate, and two such
+workloads are listed misses (``test=short_tiles`` and ``test=alternating`` in
+`Measurement`_):
 
 * Tiles average at least 8 entries over every two neighbouring tiles in gather
   order, across chunk boundaries too. An average over the chunk is not enough,
@@ -268,9 +273,12 @@ A short chunk after a dense one
 This case misses the rate. In ``test=alternating`` 64-entry chunks with one
 entry per cell (four 16-entry tiles) alternate with 16-entry chunks (one tile),
 with the cells at random. Tiles average 16 entries, so the specification's rate
-applies, but the run measures 9.4278 cycles per entry (37.7 x lanes against
-32). The frozen RTL, which handed over whole buffers with an early release,
-measured 9.6500 (38.6).
+applies. The run draws the cells 24 times and measures up to 9.5681 cycles per
+entry (38.3 x lanes against 32). Over 9,600 draws at read latencies 1 to 100
+the worst is 9.6250 (38.5) and the median 9.4681
+(``runs/20_bench_power_on_stop_rate.rst``). The figures below are for the
+run's first draw, 9.4278 (37.7), for which the frozen RTL, which handed over
+whole buffers with an early release, measured 9.6500 (38.6).
 
 The specification's condition allows 80 x 32 / LANES cycles for a pair of
 chunks, 640 at 4 lanes and 320 at 8, and the run takes 754 at 4 lanes. We can
@@ -370,7 +378,8 @@ At 8 lanes the gather spends 4 cycles per entry, the same as writeback spends pe
 occupied cell, so the condition above becomes 4 O <= 4 E. Two one-slot cells
 share their read cycles only when they fall in opposite slots, so a chunk with
 more occupied cells than the next chunk has entries holds up the gather. In the
-bench's sparse run a chunk of 64 one-slot cells needs 256 cycles of writeback
+sparse series of the bench's ``test=one_per_cell`` a chunk of 64 one-slot cells
+needs 256 cycles of writeback
 while the next 48-entry chunk gathers in 192, and the run measured 4.003 cycles
 per entry against 4, while the other four throughput runs reached 4.0 (both with
 the earlier whole-buffer handover). This miss, together with the cell count in
@@ -406,13 +415,11 @@ valid.
    * - ``test=uneven``
      - 12 chunks, tiles alternating 28 and 4 entries
      - 8.0000
-   * - ``test=sparse``
-     - 21 chunks alternating 48 and 64 entries in 16-entry tiles, one entry
-       per cell
-     - 8.0000 (4.003 at 8 lanes)
    * - ``test=one_per_cell``
-     - 16 chunks of 64 entries, four 16-entry tiles, one entry per cell
-     - 8.0000
+     - two series measured one after the other: 21 chunks alternating 48 and
+       64 entries in 16-entry tiles (the sparse series), and 16 chunks of 64
+       entries in four 16-entry tiles, one entry per cell in both
+     - 8.0000 and 8.0000 (the sparse series 4.003 at 8 lanes)
    * - ``test=grouped_empty``
      - 20 chunks of 32 entries in two 16-entry tiles filling cells 0 to 31 of
        one slot
@@ -420,19 +427,30 @@ valid.
    * - ``test=alternating``
      - 21 chunks alternating 64 entries in four 16-entry tiles and 16 entries in
        one tile, one entry per cell, cells at random
-     - 9.4278, listed miss (see `A short chunk after a dense one`_)
+     - up to 9.5681 over the run's 24 draws of the cells, listed miss (see `A
+       short chunk after a dense one`_)
+   * - ``test=short_tiles``
+     - 10 chunks of 128 entries, 8 tags a chunk with tiles of 1, 1, 1, 61, 1,
+       1, 1, 61 entries in gather order, one entry per {cell, slot}, cells at
+       random, over 6 draws
+     - 9.1719 on every draw, listed miss (two one-entry tiles in a row break
+       the first two conditions of `Conditions`_)
 
 The other six runs (``random``, ``stall``, ``tags``, ``core_reset``,
 ``reg_reset``, ``config``) check function under read latency up to 64 cycles with
 ``mem_rvalid`` gaps, ``bev_ready`` held low for 1,000 cycles, spill and illegal
 entries, each reset alone and the register rules. ``test=core_reset`` starts with
 the cold starts, short first tiles from the first START and again after a core
-reset. Every run checks every beat and counter bit-exact against the bench's own
+reset. ``test=core_reset`` and ``test=reg_reset`` also power on with ``clk``
+stopped, with the flops left by traffic or by the start of a core reset, in
+each order of release, and ``test=config`` ends with a STOP swept across the
+cycle in which a chunk buffer frees for the first entry of a waiting chunk. Every run checks every beat and counter bit-exact against the bench's own
 model of the interface's arithmetic, which ``model/bgu_model.py`` also follows.
 
 Gate-level simulation, coverage and mutants need a bench on which every run
-passes. While ``test=alternating`` misses its rate they run from
-``signoff/bgu_function.toml``, whose bench is the same without that run, and
+passes. While ``test=alternating`` and ``test=short_tiles`` miss the rate they
+run from ``signoff/bgu_function.toml``, whose bench is the same without those
+two runs, and
 ``signoff/bgu.toml`` runs the whole bench with the miss listed.
 
 Configuration and idle
