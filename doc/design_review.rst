@@ -14,7 +14,10 @@ against run 14. Every fix that has landed is part of ``doc/plan.rst`` and
 listed miss. Findings 19 and 20 are closed by run 18. Finding 21 rests on its
 timing argument and on a gate-level simulation with delays of run 26.
 Findings 23 to 26 come from a fourth round, on the plan for spare cells, the
-revision field and a metal-only ECO.
+revision field and a metal-only ECO. Findings 27 to 29 come from simulations of
+the laid-out RTL against the interface's rules: a power-on with ``clk`` stopped,
+a STOP carried out as a chunk buffer frees, and rate workloads whose tiles
+average 16 entries.
 
 .. list-table::
    :header-rows: 1
@@ -353,3 +356,40 @@ revision field and a metal-only ECO.
        26's routed database (``runs/17_eco_incremental.rst``); the trial on a
        copy of run 33's routed database, where sign-off's ``base_layers`` read 0
        changes (run 34)
+   * - 27
+     - Power-on with ``clk`` stopped. ``core_token`` and the echo's
+       synchronizer have no reset and change only on ``clk`` edges, so they keep
+       their power-up values. With the token at 1, CORE reads 0 before ``clk``
+       has run when ``rst_n`` is released first. With it at 0, the core takes
+       the front end's echo from power-up for the echo of its reset and leaves
+       reset three edges after its synchronizer, and the ROB's latency
+       assertions then compare with ``pass_valid`` from before the reset.
+     - high
+     - ``u_handshake_reset_sync`` clears the token and the echo's synchronizer
+       while both resets are low and masks the token without a ``clk`` edge. The
+       echo is masked by the synchronized ``reg_rst_n``. The latency assertions
+       wait until the core has been out of reset for their whole look-back.
+     - ``test=core_reset`` and ``test=reg_reset`` (power-on with ``clk``
+       stopped in each order of release, ``runs/20_bench_power_on_stop_rate.rst``)
+   * - 28
+     - A STOP carried out in the cycle in which a chunk buffer frees. The
+       sorter's ready register took RUNNING from before the edge, so
+       ``entry_tready`` rose for one cycle after the STOP and the first entry of
+       a chunk was taken while RUNNING fell. STATUS then read RUNNING = 0 and
+       IDLE = 0 while the chunk was being taken.
+     - medium
+     - The ready register takes RUNNING as it will be after the edge
+       (``running_next``), so no first entry is taken on the edge after a STOP.
+     - ``test=config`` (a STOP swept across the cycle in which the buffer frees)
+   * - 29
+     - The plan's conditions for the rate are narrower than the
+       specification's. Tiles of 1, 1, 1, 61 entries average 16 but two
+       one-entry tiles in a row leave the tile slots empty (9.1719 cycles per
+       entry), and the alternating case varies with the draw of its cells (up
+       to 9.6250 over 9,600 draws, against the 9.4278 of one draw).
+     - medium
+     - None in the RTL. Both are listed misses with the worst figure measured,
+       and the interface states the specification's condition and the narrower
+       ones.
+     - ``test=short_tiles``, ``test=alternating`` (24 draws), listed in
+       ``signoff/pending``
