@@ -225,6 +225,7 @@ module bgu_regs
   assign config_addr = (cross_addr == ADDR_SCALE) || (cross_addr[5:3] == ADDR_BASE[5:3]) || (cross_addr[5:3] == ADDR_PITCH[5:3]);
 
   logic status_idle;
+  logic running;
   logic stop_pending;
   logic cfg_err;
 
@@ -267,7 +268,6 @@ module bgu_regs
 
   // CONTROL AND STATUS
   logic running_held;
-  logic running;
   logic ctrl_write;
   logic start_write;
   logic stop_write;
