@@ -102,6 +102,14 @@ from = ["u_regs.cross_req", "u_regs.reset_seen", "u_regs.core_token", "u_regs.cr
 gated_by = ["u_regs.core_active", "u_handshake_reset_sync.held", "u_reg_reset_sync.held"]
 reason = "handshake levels of the register port, each through a two-flop bgu_sync"
 
+# The masks themselves come from the other domain's reset synchronizer, and each reaches only the first stage of
+# one bgu_sync.
+[[crossing]]
+scheme = "reset"
+from = ["u_handshake_reset_sync.held", "u_reg_reset_sync.held"]
+modes = ["func"]
+reason = "synchronized reset levels that mask the token and the echo of the reset handshake at their synchronizers"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.cross_we", "u_regs.cross_addr", "u_regs.cross_wdata"]
