@@ -206,11 +206,9 @@ are not counted. The
 count that survivor 94 leaves unset in ``PEEK`` is read only in a tile whose
 ``last`` is already set, so no output depends on it.
 
-Not run
--------
+Not run here
+------------
 
-Gate-level simulation was not run. The netlists in hand are of the RTL before
-a5eefc3, so the new reset runs will fail on them until the block is laid out
-again. The documents still name ``test=sparse`` and the one-draw figure of
-``test=alternating``, and the comment at the top of
-``signoff/bgu_function.toml`` names only ``test=alternating`` as left out.
+Gate-level simulation was not run for this record, because the netlists in hand
+were of the RTL before a5eefc3. It ran on the netlists of run 36
+(``runs/21_handshake_and_stop_layout.rst``).

@@ -356,3 +356,12 @@ runs of the RTL alone, with no flow stage.
      -
      -
      - not synthesized
+   * - 36
+     - ``make signoff`` from a clean checkout of commit a5eefc3, the reset handshake and STOP repairs (``runs/21_handshake_and_stop_layout.rst``)
+     - GDS; the ECO added 2 slew buffers and 1 hold buffer and routed 6 nets; sign-off again from commit a4ee9be on the final database (SIGNOFF OPEN, open only the rows of ``signoff/pending``)
+     - +11.3 after repair at global route; +20.8 at sign-off
+     - 0
+     - +6.9 at sign-off; 185 endpoints at global route (164 buffers)
+     - 0
+     - 0 in the router and in sign-off; drc and lvs passed; port skew 23.9 ps
+     - 8,179.4 (57,569 cells)

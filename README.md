@@ -7,59 +7,63 @@ and sends one 256-bit beat of INT8 results per BEV grid cell over valid/ready. I
 is built as one flat ASAP7 hard macro, `bgu`, at 1,066 MHz (0.938 ns) with ten
 kit SRAM macros.
 
-![Routed layout of run 25, cells coloured by unit (flow/layout_image.py)](runs/layout_routed.png)
+![Routed layout of run 36, cells coloured by unit (flow/layout_image.py)](runs/layout_routed.png)
 
-The block has been taken from RTL to GDS and through a whole sign-off run in
-both modes at every corner by `make signoff` from a clean checkout (run 25, the
-release run). It is not signed off. Sign-off read SIGNOFF OPEN on run 25's final
-database: 25 checks passed and nothing failed outside `signoff/pending`. The
-four pending rows are one miss, the bench run of a dense chunk after a short
-one (`test=alternating`), which misses the rate after three attempts (37.7
-cycles x lanes against 32), and the gate-level, coverage and mutant checks that
-cannot run on the full bench while it misses. Release 1.0 is cut from run 25
-(see Release 1.0 below).
+The block has been taken from RTL to GDS by `make signoff` from a clean
+checkout (run 36) and through a whole sign-off run in both modes at every
+corner. It is not signed off. Sign-off read SIGNOFF OPEN on run 36's final
+database: 24 checks passed and nothing failed outside `signoff/pending`. The
+pending rows are two listed misses of the rate, `test=alternating` (a dense
+chunk after a short one, up to 38.5 cycles x lanes against 32) and
+`test=short_tiles` (one-entry tiles in a row, 36.7), and the gate-level,
+coverage and mutant checks that cannot run on the full bench while they miss.
+Release 1.0 was cut from run 25 (see Release 1.0 below), and no release has
+been cut from run 36.
 
 ## Targets and measured results
 
-Every figure is from run 25 of `runs/runs.rst` unless the row says otherwise:
-`make signoff` from a clean checkout of commit abc5a2e with the default
+Every figure is from run 36 of `runs/runs.rst` unless the row says otherwise:
+`make signoff` from a clean checkout of commit a5eefc3 with the default
 settings, and `signoff run signoff/bgu.toml` on its final database with
-extracted parasitics, 5% OCV and the specification's uncertainty
-(`runs/signoff.csv`). The ECO found nothing to repair, so the router's database
-is the final one. SRAM timing and power rest on typical-only views and are
-estimates.
+extracted parasitics, 5% OCV and the specification's uncertainty, run again
+from commit a4ee9be with the present bench (`runs/signoff.csv`,
+runs/21_handshake_and_stop_layout.rst). SRAM timing and power rest on
+typical-only views and are estimates.
 
-| target | specification | measured (run 25) | state |
+| target | specification | measured (run 36) | state |
 |---|---|---|---|
-| throughput, cycles per entry x lanes | at most 32 | 32.0 on workload, uneven, sparse, one_per_cell and grouped_empty; 37.7 on alternating | open, listed miss after three attempts |
-| bench runs on RTL and netlists | all pass | 15 of 16 bench items on RTL; gate-level 22 of 24, all but alternating, on the synthesized and final netlists; 22 of 22 on `bgu_function.toml` | open, alternating |
-| line and branch coverage | 90% each | 100% and 99.1% (bench without alternating) | met, in CI |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (bench without alternating) | met, in CI |
-| setup slack, func and shift | not negative | +21.6 ps at SS, +154.4 at TT, +218.3 at FF | met |
-| hold slack, func and shift | not negative | +7.2 ps at SS, +16.1 at TT, +6.2 at FF | met |
+| throughput, cycles per entry x lanes | at most 32 where tiles average at least 16 entries | 32.0 on workload, uneven, one_per_cell (both series) and grouped_empty; 36.7 on short_tiles; up to 38.5 on alternating over 9,600 draws (38.3 over the bench's 24) | open, two listed misses |
+| bench runs on RTL and netlists | all pass | 14 of 16 bench items on RTL; gate-level 20 of 24, all but alternating and short_tiles, on the synthesized and final netlists | open, two rate runs |
+| line and branch coverage | 90% each | 100% and 99.1% (bench without the two rate runs) | met, in CI |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (bench without the two rate runs) | met, in CI |
+| setup slack, func and shift | not negative | +20.8 ps at SS, +165.9 at TT, +230.0 at FF | met |
+| hold slack, func and shift | not negative | +10.9 ps at SS, +12.9 at TT, +6.9 at FF | met |
 | port buffers | a cell between each port and its logic | passed | met |
-| port registers around the mean arrival | 5% of the period or 30 ps | 25.8 ps at SS (limit 46.9), none of 683 over | met |
-| clock pin slew at TT | at most 60 ps | 39.9 ps | met |
+| port registers around the mean arrival | 5% of the period or 30 ps | 23.9 ps at SS (limit 46.9), none of 682 over | met |
+| clock pin slew at TT | at most 60 ps | 20.2 ps | met |
 | slew, capacitance, fanout | Liberty's limits | no violation | met |
 | routing, DRC, LVS | no marker | no routing marker; drc and lvs passed | met |
-| static IR drop per rail, both bump phases | at most 3% | even VDD 1.77%, VSS 2.39%; odd VDD 2.57%, VSS 1.90% | met |
-| power on the workload, SS | none set | 89.6 mW | recorded |
+| static IR drop per rail, both bump phases | at most 3% | even VDD 1.78%, VSS 2.40%; odd VDD 2.58%, VSS 1.91% | met |
+| power on the workload, SS | none set | 89.3 mW | recorded |
 | starting utilization and die | 53% at 4:1, die at most 30,224 um2 | 53.0% at RTL freeze, core 336.96 x 84.24 um, die 30,223.8 um2 | met, outline frozen |
-| cells | about 50,000 placed | 54,020 synthesized; 57,462 in the final database; cell area 8,146 um2 | see doc/plan.rst |
-| SLVT share | at most 35% | 10.8% of 57,462 cells | met |
+| cells | about 50,000 placed | 54,361 synthesized; 57,569 in the final database; cell area 8,179.4 um2 | see doc/plan.rst |
+| SLVT share | at most 35% | 9.8% of 57,569 cells | met |
 | lane registers in their band | at least 98% | 1,028 of 1,028 after detailed placement and after routing | met |
-| scan chains shift on the final netlist | every chain | 4 of 4, 2,852, 2,852, 2,852 and 74 flops | met |
-| reset X check on the final netlist | no unknown control output | none, with the kit's cell models | met |
-| reset to the handshake outputs | 10 ps of slack for the third-edge promise | +143.5 to +153.0 ps at SS | met |
+| scan chains shift on the final netlist | every chain | 4 of 4, 2,874, 2,874, 2,874 and 76 flops | met |
+| reset X check | no unknown control output | none on the RTL and on the final netlist, with the kit's cell models | met |
+| reset to the handshake outputs | 10 ps of slack for the third-edge promise | +165.9 to +220.3 ps at SS; simulated with delays at SS and FF, 32 offsets, at least 1,435 ps to spare | met |
 | hand-off views against the block | every item | every item passes; the wrapper timed from LEF and Liberty meets every budget | met |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 passed, open only the four `test=alternating` rows | open, listed miss |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 24 passed, open only the rows of the two rate runs | open, listed misses |
 
 ## RTL freeze
 
 The RTL was frozen at commit 54beeec, and the outline derived from it is a core
 of 336.96 x 84.24 um in a die of 341.28 x 88.56 um (doc/plan.rst, Outline). One
-change has been made since, in commit d29b0e7: the ROB hands its buffer to the
-next chunk cell by cell, for the rate finding 18 of doc/design_review.rst.
+Two changes have been made since. In commit d29b0e7 the ROB hands its buffer to
+the next chunk cell by cell, for the rate finding 18 of doc/design_review.rst.
+In commit a5eefc3 the reset handshake gets a defined state at power-on and the
+sorter refuses the first entry of a chunk on the edge after a STOP, for findings
+27 and 28.
 
 ## Release 1.0
 
@@ -94,8 +98,20 @@ eight lane bands are four; and an ECO with edits routes every signal net again.
 
 ## Since release 1.0
 
-Main carries these changes, from which no release has been cut yet. The
-figures above stay those of run 25 until one is.
+Main carries these changes, from which no release has been cut yet. Run 36
+built the block with all of them.
+
+- The reset handshake has a defined state at power-on: while both resets are
+  low, `u_handshake_reset_sync` clears it without a `clk` edge, so CORE reads 1
+  until `clk` has run and the core has left reset, whatever the flops powered
+  up to (doc/integration.rst, Resets). The sorter takes RUNNING as it will be
+  after the edge, so no first entry of a chunk is taken on the edge after a
+  STOP. The ROB's latency assertions wait out a short reset.
+- The bench powers the block on with `clk` stopped in each order of release,
+  sweeps a STOP across the cycle in which a chunk buffer frees, measures
+  `test=alternating` over 24 draws of its cells and runs `test=short_tiles`
+  (runs/20_bench_power_on_stop_rate.rst). `test=sparse` is now the first
+  series of `test=one_per_cell`, to keep twelve runs.
 
 - Spare cells (doc/plan.rst, Spare cells): 34 clusters of gates, two scan
   registers, a clock gate and a tie cell each, 578 cells and about 1% of the
@@ -134,12 +150,24 @@ Every other check passed, and the open rows were the four of `signoff/pending`.
 Setup was +17.2 ps at SS, hold +9.8 ps at FF, port skew 38.0 ps, with 58,055
 cells and 89.6 mW. Release 1.1 was therefore not cut, and `v1.1` does not
 exist. The ECO stage on main routes that net again (`flow/eco_reroute.txt`).
+In run 36's netlist that name belongs to another net, which its ECO routed
+again with no effect.
 On a copy of run 33's router database (run 35) it routed seven nets, kept
 every other net's wiring, and sign-off's routing, drc, slack, electrical and
 clocks checks passed on the result. The metal-only mode put a spare buffer
 into one net on another copy (run 34), and a scratch sign-off configuration
 whose `[frozen]` table keeps the base layers read 0 cells added, removed,
 resized or moved, with equiv passing.
+
+Run 36, `make signoff` from a clean checkout of commit a5eefc3, built the block
+with the RTL repairs above in 1 h 35 min
+(runs/21_handshake_and_stop_layout.rst). Two of its steps failed. Sign-off's
+crossings check found the two new masks unlisted, and the reset X check's
+reader stopped on a declaration placed after its first use. Commits 9c8ea81 and
+a4ee9be mend both without a change of logic. The sign-off run and the reset X
+check, run again on run 36's final database from a4ee9be with the present
+bench, passed or stayed open only on the pending rows. The flow was not run
+again from those commits.
 
 ## Layout of the repository
 
@@ -180,55 +208,68 @@ SIGNOFF PASS from `signoff` signs the block off.
 | `make eco ECO_MODE=metal ECO_EDITS=FILE` | a metal-only ECO on the routed database: reconnections of existing cells only, with the slack of every touched pin |
 | `make eco ECO_REROUTE=FILE` | the ECO with the nets listed in FILE routed again (default `flow/eco_reroute.txt`), for markers that only sign-off finds |
 
-`make signoff` from a clean checkout of commit abc5a2e (run 25, 8 threads, build
-folder empty) took 3 h 27 min. It reached the end of detailed
-route in 2 h 24 min, 1 h 47 min of it in detailed route, and its ECO found
-nothing to repair. `signoff run` then took 25 min, and the second bump phase, the
-function checks, the scan shift, the layout checks and the views took the rest.
-An ECO with edits routed every signal net again at release 1.0 and added about
-1 h 50 min (run 22). On main it routes only the changed nets, about 10 minutes
-for two buffers (runs/17_eco_incremental.rst). A clean CI run takes about 15 minutes. Build results go to `build/`, which
+`make signoff` from a clean checkout of commit a5eefc3 (run 36, 8 threads, build
+folder empty) took 1 h 35 min on the present machine. The flow to GDS took 61
+min, 40 min of it in detailed route, the ECO added three buffers and routed six
+nets in 54 s, and `signoff run` took 10 min. Run 25, the release run of 1.0,
+took 3 h 27 min on an earlier machine. A clean CI run takes about 15 minutes. Build results go to `build/`, which
 is not committed.
 
 `signoff/bgu_function.toml` is `signoff/bgu.toml` with the bench of
-`signoff/design_function.json`, which leaves out `test=alternating`. While that
-run misses its rate, the sign-off tool runs no gate-level simulation, coverage or
-mutants on the full bench, so these are judged on the other eleven runs there.
+`signoff/design_function.json`, which leaves out `test=alternating` and
+`test=short_tiles`. While those runs miss the rate, the sign-off tool runs no
+gate-level simulation, coverage or mutants on the full bench, so these are
+judged on the other ten runs there.
 
 ## Open items
 
-- Setup margin: +21.6 ps at SS, on `mem_rvalid` to `u_fetch/mem_araddr`, port
-  paths whose capture registers the global route stage moves up the clock tree
-  to hold the port skew (runs/16_port_leaves_and_release.rst).
+- Setup margin: +20.8 ps at SS in run 36, on `u_writeback/start_buf` to
+  `u_writeback/next_cell`. Hold at FF is +6.9 ps.
 - Release 1.1 is not cut. Run 33 failed sign-off's routing check on one
   corner spacing marker left by the detailed router, whose own check read none.
-  The ECO stage on main routes the net again; the release run must be made
-  again from a clean checkout, with the metal-only trial on its database,
-  `--record`, the release note and the tag `v1.1`.
+  Run 36 passed routing, but its `make signoff` failed two steps that were
+  mended afterwards. A release needs a run that passes in one piece from a
+  clean checkout, the metal-only trial on its database, the release note and
+  the tag `v1.1`.
 - ECO: at release 1.0 an ECO with edits routes every signal net again (1 h 49
   min in run 22). On main the stage extracts in a session of its own and routes
   only the changed nets (six nets in 136 s in run 33). Held clock nets lose
   their non-default spacing for that route, and no check looks for a changed
   net beside one. The list of nets to route again for sign-off markers is
-  written by hand from a sign-off report.
+  written by hand from a sign-off report for one database. It still names
+  run 33's net, whose name another net carries in later netlists, and nothing
+  checks that a listed net is the one with the marker.
 - Port skew: the global route stage's port leaf step is taken back where it
   makes the spread worse, as on run 30's tree, where it left registers it did
   not move up to +51.5 ps after the mean. Run 33 read 38.0 ps at sign-off
-  (limit 46.9). The late registers sit below `clknet_1_0_0_clk_regs`, which
+  and run 36 23.9 ps (limit 46.9). The late registers sit below `clknet_1_0_0_clk_regs`, which
   the first global route takes round the south-west macros at about twice its
   length. Routing such clock nets again on purpose is not built
   (runs/19_port_leaves_and_release_1_1.rst).
-- Rate: `test=alternating` (64-entry chunks of one entry per cell between
-  16-entry chunks) measures 9.43 cycles per entry against 8. Writeback must read
-  the dense chunk's 64 cells in grid order from one single-port macro, and the
-  next dense chunk's first tile names cells over the whole grid. Three attempts
-  were made, and none meets the rate: the cell-by-cell ROB handover (commit
-  d29b0e7, 9.65 to 9.43) is in the RTL, while cell pairing at 4 lanes (8.44) and
-  pairing with release by slot and row (8.22) cost about 11,000 cells and are
-  kept as patches (`runs/15_rate_attempts.rst`). A variant with cells in grid
-  order measures 8.08 (doc/plan.rst). The run is a listed miss. While it
-  misses, the sign-off tool runs no gate-level simulation, coverage or mutants
-  on the full bench (pending rows), and these are judged on
+- Rate: the specification asks for 32 cycles x lanes per entry where tiles
+  average at least 16 entries. The block holds it under narrower conditions
+  (doc/interface.rst, Throughput and latency), and two workloads that meet the
+  specification's condition miss it. Both are listed misses in
+  `signoff/pending`:
+  - `test=short_tiles`, tiles of 1, 1, 1, 61 entries in gather order,
+    measures 9.1719 cycles per entry on every draw at read latencies up to 64
+    (36.7 x lanes), because two one-entry tiles in a row leave the two tile
+    slots empty while the next burst is read.
+  - `test=alternating` (64-entry chunks of one entry per cell between
+    16-entry chunks) measures up to 9.5681 over the bench's 24 draws of the
+    cells and up to 9.6250 (38.5 x lanes) over 9,600 draws at read latencies 1
+    to 100 (runs/20_bench_power_on_stop_rate.rst). Writeback must read the
+    dense chunk's 64 cells in grid order from one single-port macro, and the
+    next dense chunk's first tile names cells over the whole grid. Three
+    attempts were made on its first draw, and none meets the rate: the
+    cell-by-cell ROB handover (commit d29b0e7, 9.65 to 9.43) is in the RTL,
+    while cell pairing at 4 lanes (8.44) and pairing with release by slot and
+    row (8.22) cost about 11,000 cells and are kept as patches
+    (`runs/15_rate_attempts.rst`). A variant with cells in grid order measures
+    8.08 (doc/plan.rst).
+
+  While they miss, the sign-off tool runs no gate-level simulation, coverage
+  or mutants on the full bench (pending rows), and these are judged on
   `signoff/bgu_function.toml`.
 - LANES is 4, the nearest to the planned 50,000 cells. The requirement's eight
   lane bands become four, one per lane.
