@@ -20,6 +20,18 @@ and 28):
 * ``bgu_rob``: the two latency assertions wait until the core has been out of
   reset for their whole look-back of 7 and 8 cycles.
 
+The other places that judge whether a chunk is partly taken were read against
+the port. ``bgu_regs`` ends a STOP on ``stop_pending`` with ``mid_chunk``, the
+sorter's registered ``in_chunk``, which still lags the port by one edge. With
+the ready register on ``running_next`` no first entry can be taken on the edge
+at which the STOP ends, because RUNNING has been 0 after the edge since the
+STOP was carried out, so the lag no longer matters there. A first entry taken on
+the very edge that carries out the STOP was accepted while RUNNING was still 1,
+and ``in_chunk`` then holds RUNNING up to the beat with ``entry_tlast``. IDLE
+falls two edges after the first entry (``r0_valid``, then ``status_idle``). A
+configuration write in that window would need a second core access within two
+``clk`` edges of the STOP, which the register handshake does not allow.
+
 Before the layout, a scratch bench outside the repository powered the block up
 150 times with random flop states (Verilator's ``+verilator+rand+reset+2``, 30
 seeds in each of five release orders, ``clk`` starting at 100 ns). On a5eefc3
