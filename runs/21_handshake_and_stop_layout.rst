@@ -28,9 +28,10 @@ at which the STOP ends, because RUNNING has been 0 after the edge since the
 STOP was carried out, so the lag no longer matters there. A first entry taken on
 the very edge that carries out the STOP was accepted while RUNNING was still 1,
 and ``in_chunk`` then holds RUNNING up to the beat with ``entry_tlast``. IDLE
-falls two edges after the first entry (``r0_valid``, then ``status_idle``). A
-configuration write in that window would need a second core access within two
-``clk`` edges of the STOP, which the register handshake does not allow.
+falls at the first ``clk`` edge after the edge that takes the first entry
+(``r0_valid``, then ``status_idle``). A configuration write that still saw IDLE
+= 1 would need a second core access on the edge after the STOP, which the
+register handshake does not allow.
 
 Before the layout, a scratch bench outside the repository powered the block up
 150 times with random flop states (Verilator's ``+verilator+rand+reset+2``, 30
