@@ -44,7 +44,7 @@ Outline and pins
      - 60 to 115
    * - north
      - ``bev_*``
-     - 210.1 to 234.9 (run 25), inside a span of 210.1 to 270.1
+     - 210.1 to 234.9 (run 36), inside a span of 210.1 to 270.1
    * - west
      - ``reg_*``, ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``scan_*``
      - beside the register front end
@@ -71,10 +71,10 @@ Both clocks enter on the west edge. In functional mode ``clk`` must run at least
 as fast as ``reg_clk``. Port budgets count from the mean clock
 arrival at the port registers, so a timing model of the block carries the clock
 insertion delay in its arcs. The chip's tree must balance the block's clock pin
-to that mean arrival, not to the model's longest clock path. In run 25 at SS the
-registers of ``clk`` were clocked 339.5 ps after the pin on average, and the
-model's ``max_clock_tree_path`` is 433.4 ps. Balancing to the latter takes 93.9
-ps from every input's setup slack. For ``reg_clk`` the two are 58.7 ps and 66.1
+to that mean arrival, not to the model's longest clock path. In run 36 at SS the
+registers of ``clk`` were clocked 326.4 ps after the pin on average, and the
+model's ``max_clock_tree_path`` is 384.0 ps. Balancing to the latter takes 57.6
+ps from every input's setup slack. For ``reg_clk`` the two are 57.5 ps and 63.9
 ps. Other corners follow from the Liberty views of the same run.
 
 .. list-table::
@@ -374,23 +374,23 @@ the rising edge of its own clock and stays inside its domain:
 
    * - chain
      - clock
-     - flops (run 25)
+     - flops (run 36)
      - contents, and the bit at ``scan_out`` after N shifts
    * - 0
      - ``clk``
-     - 2,852
+     - 2,874
      - west third of the core flops, true
    * - 1
      - ``clk``
-     - 2,852
+     - 2,874
      - middle third, true
    * - 2
      - ``clk``
-     - 2,852
+     - 2,874
      - east third, true
    * - 3
      - ``reg_clk``
-     - 74
+     - 76
      - register front end, true
 
 The shift constraints give the tester 4 ns of each 10-ns cycle outside the block
@@ -445,16 +445,16 @@ item:
   netlist takes the behavioural models of the three SRAMs in ``sim/``.
 * Power is measured at SS on the activity of the bench run ``test=workload``
   over its steady window (chunk 2 to the last chunk), with the specification's
-  3 mW for each of the ten SRAM macros. Run 25 read 89.6 mW, against the
+  3 mW for each of the ten SRAM macros. Run 36 read 89.3 mW, against the
   plan's estimate of 50 mW before layout. Another workload or another SRAM
   figure gives another power.
 * The static drop is judged at SS and at that power, from ideal sources at the
   feed points of the assumed 40-um bump array, in both phases of its
   checkerboard (`Supply`_). Any drop in the bumps, the package and the chip's
   grid above the block comes on top. The block is flat with one level of
-  sign-off and takes the whole 3% as its own. The present grid read VDD 1.77%
-  and VSS 2.39% in the even phase and VDD 2.57% and VSS 1.90% in the odd phase
-  (run 25).
+  sign-off and takes the whole 3% as its own. The present grid read VDD 1.78%
+  and VSS 2.40% in the even phase and VDD 2.58% and VSS 1.91% in the odd phase
+  (run 36).
 * The promise that the four handshake outputs are low by the third ``clk`` edge
   after ``rst_n`` falls rests on about 87 ps from clear to output in the reset
   synchronizer, taken from the kit library, which no timer checks, and on 10 ps
