@@ -441,10 +441,15 @@ The other six runs (``random``, ``stall``, ``tags``, ``core_reset``,
 ``mem_rvalid`` gaps, ``bev_ready`` held low for 1,000 cycles, spill and illegal
 entries, each reset alone and the register rules. ``test=core_reset`` starts with
 the cold starts, short first tiles from the first START and again after a core
-reset. ``test=core_reset`` and ``test=reg_reset`` also power on with ``clk``
+reset. It then asserts ``rst_n`` in each of the 16 cycles after the 16th read
+beat of a chunk's first tile, on each ROB buffer, which covers the cycles in
+which the gather has claimed the buffer and the ROB has not yet marked it busy.
+Two chunks sent after each of these resets, one on each buffer, must come out
+whole. ``test=core_reset`` and ``test=reg_reset`` also power on with ``clk``
 stopped, with the flops left by traffic or by the start of a core reset, in
 each order of release, and ``test=config`` ends with a STOP swept across the
-cycle in which a chunk buffer frees for the first entry of a waiting chunk. Every run checks every beat and counter bit-exact against the bench's own
+cycle in which a chunk buffer frees for the first entry of a waiting chunk.
+Every run checks every beat and counter bit-exact against the bench's own
 model of the interface's arithmetic, which ``model/bgu_model.py`` also follows.
 
 Gate-level simulation, coverage and mutants need a bench on which every run

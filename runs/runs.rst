@@ -365,3 +365,12 @@ runs of the RTL alone, with no flow stage.
      - 0
      - 0 in the router and in sign-off; drc and lvs passed; port skew 23.9 ps
      - 8,179.4 (57,569 cells)
+   * - B3
+     - bench with ``rst_n`` swept across the first pass of a chunk in ``test=core_reset``, on the RTL of commit 4a4d0ba, and on a copy without the reset of the gather's ``claimed`` bits
+     - design, bench, coverage and mutants on ``signoff/bgu_function.toml`` passed (lines 100%, branches 99.1%, mutants 30 of 30 and 18 of 20); with the fault ``test=core_reset`` fails at the second cycle of the sweep on either ROB buffer, and the other nine runs pass
+     -
+     -
+     -
+     -
+     -
+     - not synthesized

@@ -149,6 +149,16 @@ module bgu_tb;
 
   assign mem_rdata = beat_data(beat_address, feature_seed);
 
+  // Read beats taken since the last core reset
+  int beats_taken = 0;
+
+  always @(posedge clk) begin
+    if (core_reset)
+      beats_taken = 0;
+    else if (mem_rvalid && mem_rready)
+      beats_taken++;
+  end
+
   // PROTOCOL MONITOR
   int monitor_errors;
 
@@ -2020,6 +2030,46 @@ module bgu_tb;
     check_config_readback();
   endtask
 
+  // rst_n a given number of clk edges after the 16th beat of a one-tile chunk, which releases its
+  // first pass. The sweep covers the cycles in which the gather has claimed the ROB buffer and the
+  // ROB has not marked it busy yet. Buffer 1 is reached behind a chunk of one illegal entry.
+  task automatic core_reset_at_first_pass(input int buffer, input int offset);
+    int sizes [$];
+    int beats_before;
+    set_memory(24, 100, 0);
+    source_gap_percent = 0;
+    set_scale(1 + draw(255), 1 + draw(255), 6 + draw(6));
+    start_block();
+    if (buffer == 1) begin
+      chunk.delete();
+      chunk.push_back(make_illegal(make_entry(new_tag(), draw(64), draw(2)), draw(5)));
+      send_chunk();
+    end
+    beats_before = beats_taken;
+    fixed_sizes(sizes, 1, 16);
+    build_chunk(sizes, PAIRS, 0, SHUFFLED);
+    send_chunk();
+    wait (beats_taken >= beats_before + 16);
+    repeat (offset) @(posedge clk);
+    #(clk_period_ns * 0.4);
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    #(clk_period_ns * 0.4);
+    rst_n = 1'b1;
+    wait_core_ready();
+    set_scale(1 + draw(255), 1 + draw(255), 6 + draw(6));
+    start_block();
+    fixed_sizes(sizes, 2, 8);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 2; k++) begin
+      build_chunk(sizes, PAIRS, 0, SHUFFLED);
+      send_chunk();
+    end
+    drain(5000, $sformatf("core reset %0d cycles after the first group of a chunk on ROB buffer %0d", offset, buffer));
+    check_counters($sformatf("core reset %0d cycles after the first group on ROB buffer %0d", offset, buffer));
+    stop_and_wait_idle();
+  endtask
+
   task automatic test_core_reset();
     int          sizes [$];
     logic [31:0] value;
@@ -2103,6 +2153,14 @@ module bgu_tb;
     for (int port = 0; port < 5; port++)
       core_reset_with_port_high(port);
     core_reset_short_pulse();
+
+    // rst_n in each cycle around the first pass of a chunk, on either ROB buffer
+    /* verilator unroll_disable */
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      /* verilator unroll_disable */
+      for (int offset = 0; offset < 16; offset++)
+        core_reset_at_first_pass(buffer, offset);
+    end
 
     set_scale(1 + draw(255), 1 + draw(255), 6 + draw(6));
     random_cameras(1'b0);

@@ -306,3 +306,13 @@ shorter than a `clk` cycle, lasts 15 edges. This argument does not cover a
 power-on: when `clk` starts after both resets are released, the internal reset
 lasts four `clk` edges, so the mutant's stale valid bits could still be in the
 pipe when it ends. The mutant has not been tried on a power-on.
+
+A lost reset of the gather's `claimed` bits (`rtl/bgu_gather.sv`) is not in
+the present draw either. A core reset between the first pass of a chunk and
+the ROB marking its buffer busy then leaves that buffer claimed, and the gather
+never issues to it again. `test=core_reset` asserts `rst_n` in each of the 16
+cycles after the 16th read beat of a one-tile chunk, on each ROB buffer, and
+then sends one chunk to each buffer. Applied by hand to the RTL of 4a4d0ba,
+this fault fails `test=core_reset` at the second of those cycles on buffer 0,
+and at the second on buffer 1 when that sweep runs alone. The nine other runs
+of `signoff/bgu_function.toml` pass with it.
